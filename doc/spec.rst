@@ -85,14 +85,14 @@ Edges are counted from the rising edge that takes a key into its FIFO.
      - Descriptor FIFO head register (``desc_data``)
      - Half select, descriptor format, across one strip.
 
-The SRAM's clock-to-output time is 6.4 to 6.6 ns at the slow corner, which leaves about 0.85 ns for the wire to the capture flops. Every SRAM output therefore goes straight to a flop beside its pins, and logic starts in the next stage. The bank results reach the merge through pipeline registers over four cycles. The key's length and flags travel alongside in clock-gated registers.
+The SRAM's clock-to-output time is 6.4 to 6.6 ns at the slow corner, which leaves about 0.85 ns for the wire to the capture flops. Every SRAM output therefore goes straight to a flop beside its pins, and logic starts in the next stage. The bank results reach the merge through pipeline registers over four cycles. The key's length and flags travel alongside in clock-gated registers. Each bank channel loads its own copy of the key at E4, behind a clock gate of its own, because a single E4 key register shared by the five compares drove about 460 fF along the strip row and missed the period by 1.5 ns at the slow corner in sign-off run full2.
 
 The arbiter grants a lookup only while the descriptor FIFO has a free entry for every lookup in flight (at most ten between E2 and E11). A full descriptor link therefore stops the key FIFOs, and never the SRAM stages.
 
 Memories
 --------
 
-All eight SRAMs are the same macro behind ``sram_512x64``, which ties the BIST inputs low and ``A_DLY`` high. Writes use the bit mask to change one 32-bit slot of a word.
+All nine SRAMs are the same macro behind ``sram_512x64``, which ties the BIST inputs low and ``A_DLY`` high. Writes use the bit mask to change one 32-bit slot of a word.
 
 .. list-table::
    :header-rows: 1
@@ -316,6 +316,21 @@ The top-level bench drives only the block's ports and checks every descriptor, c
      - Random traffic and commands at two seeds, one with ``axi_clk`` at zero skew.
 
 Assertions in the RTL check the SRAM write-data loading rule in every channel, the engine's hold of its write bus, and the queue counts of the register file, in every run. The project's own scripts check what sign-off does not measure: a four-state simulation of the synthesized netlist in Icarus with no unknown control output after reset, a scan shift through every chain of the final netlist, the hold-buffer share of cell area, and the floorplan, keep-out, pin and scan targets of the placed and routed database.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Two control mutants of the sign-off draw survive the bench, and both are equivalent at the ports. Each was applied by hand to a copy of the RTL and the eleven runs were repeated with a signature of every output port at each ``clk`` edge. The signatures equal the unmutated design's in every run, while a probe showed the mutation active.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port can see it
+   * - ``arbiter.engine_wait`` never reset
+     - The counter is read only through ``engine_request``, which is low throughout a core reset. After the release the engine stays in its initialisation state, whose slots are granted without the counter, and the first initialisation grant loads the counter with 7 in both designs. From then on its next value depends only on itself.
+   * - ``result.load_write`` with ``load_kind == SLOT_WRITE`` inverted
+     - The mutant loads the result write-data register one edge earlier than the design, at the edge after the preceding slot. The engine holds its write bus unchanged from its grant until the slot ends, so the value loaded is the same, and the result SRAMs read ``A_DIN`` and ``A_BM`` only at a write edge. The mutant also reloads the register at the write edge itself, which breaks the SRAM's input hold in silicon. Only the loading-rule assertion sees that, and mutant runs leave assertions out.
 
 Protocol models
 ---------------

@@ -197,12 +197,14 @@ module brownsea_cls #(
   for (genvar b = 0; b < NUM_BANKS; b++) begin : bank_channel
     hash_bank bank (
       .clk(clk),
+      .scan_en(scan_en),
       .engine_issue_kind(engine_issue_kind),
       .access_kind(slot_kind[2]),
       .access_index(slot_index[b]),
       .init_index(slot_key[2][INDEX_WIDTH-1:0]),
       .compare_kind(slot_kind[4]),
-      .compare_key(slot_key[4]),
+      .key_load(slot_kind[3] != SLOT_IDLE),
+      .next_key(slot_key[3]),
       .bank_write(engine_write.bank_write[b]),
       .bank_mask(engine_write.bank_mask),
       .bank_value(engine_write.bank_value),

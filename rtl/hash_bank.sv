@@ -2,13 +2,15 @@ module hash_bank
   import brownsea_cls_pkg::*;
 (
   input  logic clk,
+  input  logic scan_en,
 
   input  slot_kind_t engine_issue_kind,
   input  slot_kind_t access_kind,
   input  logic [INDEX_WIDTH-1:0] access_index,
   input  logic [INDEX_WIDTH-1:0] init_index,
   input  slot_kind_t compare_kind,
-  input  logic [KEY_WIDTH-1:0] compare_key,
+  input  logic key_load,
+  input  logic [KEY_WIDTH-1:0] next_key,
 
   input  logic bank_write,
   input  logic [1:0] bank_mask,
@@ -31,6 +33,8 @@ module hash_bank
   logic [1:0][31:0] slot;
   logic [1:0] slot_used;
   logic [1:0] slot_hit;
+  logic key_clk;
+  logic [KEY_WIDTH-1:0] compare_key;
 
   // write data and mask are loaded one edge ahead of the write and held through it,
   // because the SRAM's input hold is longer than a register beside its pins gives
@@ -64,6 +68,19 @@ module hash_bank
 
   always_ff @(posedge clk) begin
     capture <= read_data;
+  end
+
+  // Each channel loads its own copy of the key with the capture, because one register driving
+  // the compares of every bank across the strip row missed the period at the slow corner.
+  clock_gate key_gate (
+    .clk(clk),
+    .enable(key_load),
+    .test_enable(scan_en),
+    .gated_clk(key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    compare_key <= next_key;
   end
 
   // two-slot compare
