@@ -17,14 +17,15 @@ flow_cells := $(kit)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(kit)/sg13g2_sram/gd
 flow_constraints := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 flow_modes := func shift capture
 
-.PHONY: synth floorplan place clock groute route finish views picture timing-place FORCE
+.PHONY: synth floorplan place clock groute route repair finish views picture timing-place FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place: $(FLOW_BUILD)/place.odb
 clock: $(FLOW_BUILD)/clock.odb
 groute: $(FLOW_BUILD)/groute.odb
-route: $(FLOW_BUILD)/final.odb
+route: $(FLOW_BUILD)/route.odb
+repair: $(FLOW_BUILD)/final.odb
 finish: $(FLOW_BUILD)/final.gds
 picture: $(FLOW_BUILD)/place.png
 timing-place: $(foreach mode,$(flow_modes),$(FLOW_BUILD)/place.$(mode).timing)
@@ -53,6 +54,11 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/groute.odb FORCE
 	@$(flow_stamp) $@ $< $(flow_setup) flow/lib/load.tcl flow/lib/timing.tcl flow/lib/constraints.tcl \
 	  flow/lib/route.tcl $(flow_constraints) $(flow_views)
 
+$(FLOW_BUILD)/repair.stamp: $(FLOW_BUILD)/route.odb FORCE
+	@$(flow_stamp) $@ $< $(flow_setup) flow/lib/load.tcl flow/lib/timing.tcl flow/lib/constraints.tcl \
+	  flow/lib/repair.tcl flow/lib/extract.tcl $(flow_constraints) $(flow_views) \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.stamp
 	$(flow_env) yosys -q -c flow/lib/synth.tcl -l $(FLOW_BUILD)/synth.log > /dev/null
 
@@ -68,9 +74,16 @@ $(FLOW_BUILD)/clock.odb: $(FLOW_BUILD)/clock.stamp
 $(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.stamp
 	$(flow_openroad) flow/lib/groute.tcl > $(FLOW_BUILD)/groute.log 2>&1 || (tail -20 $(FLOW_BUILD)/groute.log; false)
 
-# final.def is written with final.odb, in the same session
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.stamp
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.stamp
 	$(flow_openroad) flow/lib/route.tcl > $(FLOW_BUILD)/route.log 2>&1 || (tail -20 $(FLOW_BUILD)/route.log; false)
+
+# parasitics of the routed design, in a session of their own, and the timing they give
+$(FLOW_BUILD)/route.slow.spef: $(FLOW_BUILD)/route.odb flow/lib/extract.tcl
+	FLOW_STAGE=route $(flow_openroad) flow/lib/extract.tcl > $(FLOW_BUILD)/extract.log 2>&1 || (tail -20 $(FLOW_BUILD)/extract.log; false)
+
+# final.def is written with final.odb, in the same session
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/repair.stamp $(FLOW_BUILD)/route.slow.spef
+	$(flow_openroad) flow/lib/repair.tcl > $(FLOW_BUILD)/repair.log 2>&1 || (tail -20 $(FLOW_BUILD)/repair.log; false)
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/lib/gds.py
 	$(PYTHON_EXE) flow/lib/gds.py $(FLOW_BUILD)/final.def $@.partial $(filter %.lef,$(flow_views)) --cells $(flow_cells) \

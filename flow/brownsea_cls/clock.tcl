@@ -27,36 +27,77 @@ proc tree_origin {net} {
     set net [[[$driver getInst] findITerm A] getNet]
   }
 }
+proc tree_net_loads {net} {
+  set buffers 0
+  set flops {}
+  set sinks 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    incr sinks
+    set inst [$load getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      incr buffers
+    } elseif {[$inst findITerm SCD] ne "NULL"} {
+      lappend flops $load
+    }
+  }
+  return [list $sinks $buffers $flops]
+}
 set leaves {}
+set strays {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  set sinks [llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]]
-  set flops [llength [lmap load [$net getITerms] {expr {[[$load getInst] findITerm SCD] ne "NULL" ? 1 : [continue]}}]]
-  if {$flops > 0 && $sinks < $clock_cluster_size} {
-    lappend leaves [list $net [tree_origin $net] {*}[[$driver getInst] getLocation]]
+  lassign [tree_net_loads $net] sinks buffers flops
+  if {$buffers == 0 && [llength $flops] > 0 && $sinks < $clock_cluster_size} {
+    lappend leaves [list $net [tree_origin $net] {*}[[$driver getInst] getLocation] [expr {$clock_cluster_size - $sinks}]]
+  }
+  # A register that the tree builder left among the buffers of a trunk net sees that net's long wire,
+  # 306 ps of slew at typical in one run, so it moves to a leaf like the SRAMs.
+  if {$buffers > 0} {
+    foreach load $flops {
+      lappend strays $load [tree_origin $net]
+    }
   }
 }
-dict for {inst origin} $sram_clocks {
-  set pin [$inst findITerm A_CLK]
+foreach load [dict keys $strays] {
+  $load disconnect
+}
+proc nearest_leaf {pin origin} {
+  upvar leaves leaves
   lassign [$pin getAvgXY] found x y
   set best {}
   foreach leaf $leaves {
-    lassign $leaf net leaf_origin lx ly
+    lassign $leaf net leaf_origin lx ly room
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$leaf_origin eq $origin && ($best eq "" || $distance < [lindex $best 1])} {
       set best [list $net $distance]
     }
   }
   if {$best eq ""} {
-    error "clock: no leaf of $origin has room for [$inst getName]"
+    error "clock: no leaf of $origin has room for [[$pin getInst] getName]"
   }
   lassign $best net distance
   $pin connect $net
-  set leaves [lmap leaf $leaves {expr {[lindex $leaf 0] eq $net ? [continue] : $leaf}}]
+  set leaves [lmap leaf $leaves {
+    if {[lindex $leaf 0] eq $net} {
+      lset leaf 4 [expr {[lindex $leaf 4] - 1}]
+    }
+    expr {[lindex $leaf 4] > 0 ? $leaf : [continue]}
+  }]
+  return [list $net $distance]
+}
+dict for {inst origin} $sram_clocks {
+  lassign [nearest_leaf [$inst findITerm A_CLK] $origin] net distance
   puts [format "clock: %s on %s, %.0f um from its driver" [$inst getName] [$net getName] [ord::dbu_to_microns $distance]]
+}
+dict for {load origin} $strays {
+  lassign [nearest_leaf $load $origin] net distance
+  puts [format "clock: %s moved from a trunk to %s, %.0f um from its driver" [[$load getInst] getName] [$net getName] [ord::dbu_to_microns $distance]]
 }
 estimate_parasitics -placement
 

@@ -100,3 +100,15 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set liberty(typical) [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $kit/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib]
+
+# repair on the routed database: extraction as sign-off runs it, with its per-cut via resistance in ohms
+# and its scaling of capacitance at the slow and fast corners
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set capacitance_scale(slow) 1.12
+set capacitance_scale(fast) 0.88
+set routed_slew_margin 10
+set routed_cap_margin 10
+set routed_setup_margin 0.05
+set routed_hold_margin 0.03
+set antenna_rounds 3

@@ -17,12 +17,9 @@ foreach layer [array names route_adjustment] {
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/groute.congestion.rpt -verbose
 
 # With the overflow left above, antenna repair here had not finished rerouting its first 344 nets
-# after nine minutes, so antennas are judged after detailed routing.
+# after nine minutes, so antennas are repaired after detailed routing. Repair on the global routes
+# stopped on the same overflow (GRT-0232), so timing is repaired on the extracted routes instead.
 check_placement -verbose
-
-# fill before detailed routing, no decaps
-filler_placement $fill_cells
-global_connect
 
 # timing on the global routes
 estimate_parasitics -global_routing

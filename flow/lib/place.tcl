@@ -40,7 +40,13 @@ repair_design
 repair_tie_fanout -separation 5 [join $tie_high /]
 repair_tie_fanout -separation 5 [join $tie_low /]
 
-# legal placement
+# legal placement; the capture flops held firm beside the SRAM pins may have been upsized by repair,
+# and past a row's end, so they are legalised with the rest
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 check_placement -verbose
 

@@ -13,7 +13,5 @@ check_antennas -report_file $build/route.antenna.rpt
 global_connect
 
 report_design_area
-write_db $build/final.odb.partial
-write_def $build/final.def.partial
-file rename -force $build/final.odb.partial $build/final.odb
-file rename -force $build/final.def.partial $build/final.def
+write_db $build/route.odb.partial
+file rename -force $build/route.odb.partial $build/route.odb
