@@ -17,7 +17,7 @@ flow_cells := $(kit)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(kit)/sg13g2_sram/gd
 flow_constraints := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 flow_modes := func shift capture
 
-.PHONY: synth floorplan place clock groute route repair finish views picture timing-place FORCE
+.PHONY: synth floorplan place clock groute route repair timing-final finish views picture timing-place FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -26,6 +26,7 @@ clock: $(FLOW_BUILD)/clock.odb
 groute: $(FLOW_BUILD)/groute.odb
 route: $(FLOW_BUILD)/route.odb
 repair: $(FLOW_BUILD)/final.odb
+timing-final: $(FLOW_BUILD)/final.slow.spef
 finish: $(FLOW_BUILD)/final.gds
 picture: $(FLOW_BUILD)/place.png
 timing-place: $(foreach mode,$(flow_modes),$(FLOW_BUILD)/place.$(mode).timing)
@@ -77,13 +78,17 @@ $(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.stamp
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.stamp
 	$(flow_openroad) flow/lib/route.tcl > $(FLOW_BUILD)/route.log 2>&1 || (tail -20 $(FLOW_BUILD)/route.log; false)
 
-# parasitics of the routed design, in a session of their own, and the timing they give
-$(FLOW_BUILD)/route.slow.spef: $(FLOW_BUILD)/route.odb flow/lib/extract.tcl
-	FLOW_STAGE=route $(flow_openroad) flow/lib/extract.tcl > $(FLOW_BUILD)/extract.log 2>&1 || (tail -20 $(FLOW_BUILD)/extract.log; false)
+# Two rounds of repair on the extracted routes: the first leaves a few misses on nets that it
+# rerouted, which the second sees with their own parasitics. Extraction runs in a session of its own.
+$(FLOW_BUILD)/%.slow.spef: $(FLOW_BUILD)/%.odb flow/lib/extract.tcl
+	FLOW_STAGE=$* $(flow_openroad) flow/lib/extract.tcl > $(FLOW_BUILD)/$*.extract.log 2>&1 || (tail -20 $(FLOW_BUILD)/$*.extract.log; false)
+
+$(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/repair.stamp $(FLOW_BUILD)/route.slow.spef
+	FLOW_FROM=route FLOW_TO=repair $(flow_openroad) flow/lib/repair.tcl > $(FLOW_BUILD)/repair.log 2>&1 || (tail -20 $(FLOW_BUILD)/repair.log; false)
 
 # final.def is written with final.odb, in the same session
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/repair.stamp $(FLOW_BUILD)/route.slow.spef
-	$(flow_openroad) flow/lib/repair.tcl > $(FLOW_BUILD)/repair.log 2>&1 || (tail -20 $(FLOW_BUILD)/repair.log; false)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/repair.odb $(FLOW_BUILD)/repair.slow.spef
+	FLOW_FROM=repair FLOW_TO=final $(flow_openroad) flow/lib/repair.tcl > $(FLOW_BUILD)/final.log 2>&1 || (tail -20 $(FLOW_BUILD)/final.log; false)
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/lib/gds.py
 	$(PYTHON_EXE) flow/lib/gds.py $(FLOW_BUILD)/final.def $@.partial $(filter %.lef,$(flow_views)) --cells $(flow_cells) \

@@ -1,7 +1,10 @@
 source flow/lib/load.tcl
 source flow/lib/constraints.tcl
 
-read_db $build/route.odb
+set from $::env(FLOW_FROM)
+set to $::env(FLOW_TO)
+
+read_db $build/$from.odb
 source flow/lib/timing.tcl
 set ::clock_tree_built 1
 read_flow_constraints
@@ -9,7 +12,7 @@ set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock Metal2-[lin
 
 # the routed wires as extracted at the slow and fast corners
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/route.$corner.spef
+  read_spef -corner $corner $build/$from.$corner.spef
 }
 
 # every pin as it stands, so that nets whose pins move or change lose their wires below
@@ -95,28 +98,28 @@ foreach net [$block getNets] {
   }
 }
 puts "repair: $extended nets with extended points to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $build/repair.congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/$to.congestion.rpt
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $build/repair.drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/$to.drc.rpt -droute_end_iter 64 -verbose 1
 
 # antenna diodes where the routed nets still break the ratio, then route again
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  if {[check_antennas -report_file $build/repair.antenna.rpt] == 0} {
+  if {[check_antennas -report_file $build/$to.antenna.rpt] == 0} {
     break
   }
   remove_fillers
   repair_antennas $antenna_cell -iterations 5 -ratio_margin 10 -allow_congestion
   filler_placement $fill_cells
   global_connect
-  detailed_route -output_drc $build/repair.drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $build/$to.drc.rpt -droute_end_iter 64 -verbose 1
 }
-check_antennas -report_file $build/repair.antenna.rpt
+check_antennas -report_file $build/$to.antenna.rpt
 
 check_placement -verbose
 report_design_area
 
-write_db $build/final.odb.partial
-write_def $build/final.def.partial
-file rename -force $build/final.odb.partial $build/final.odb
-file rename -force $build/final.def.partial $build/final.def
+write_db $build/$to.odb.partial
+write_def $build/$to.def.partial
+file rename -force $build/$to.odb.partial $build/$to.odb
+file rename -force $build/$to.def.partial $build/$to.def
