@@ -257,9 +257,9 @@ Eight scan chains, balanced within 10%, are stitched by placement. A lockup latc
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle, wide east-west, at 52% starting utilization. Utilization is the standard-cell area at global placement plus the macro area, over the core area less the keep-out. The floorplan script computes the die from the synthesized netlist after scan replacement, with a core margin of 10.08 um, and rounds the height to a multiple of 0.96 um so that both sides stay on the site grid. At five banks the nine SRAMs take 1.351 mm2 and the standard cells about 0.47 mm2, which gives a die of about 2,385 x 1,590 um. The outline is fixed at RTL freeze.
+The outline is a 3:2 rectangle, wide east-west, at 52% starting utilization. Utilization is the standard-cell area at global placement plus the macro area, over the core area less the keep-out. The floorplan script computes the die from the synthesized netlist after scan replacement, with a core margin of 10.08 um, and rounds the height to a multiple of 0.96 um so that both sides stay on the site grid. At five banks the nine SRAMs take 1.351 mm2 and the standard cells about 0.47 mm2, RTL freeze is declared at commit 8bf2464, and the outline is fixed there at 2388.96 x 1592.64 um, a die area of 3.805 mm2, from 52.11% starting utilization. A later RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
-The SRAMs stand as vertical strips, 191.34 um wide and 784.48 um tall, in one row along the north edge of the core. Strips are paired by role, and each pair faces a shared channel with its pin edges. Back-to-back pairs stand 20 um apart. With an odd bank count the first bank stands alone at the west end with a channel of its own, so the order from west to east at five banks is bank 0, bank 1 and bank 2, bank 3 and bank 4, copy A and copy B, result 0 and result 1. The chain bank (bank 4) is the strip nearest copy A, so the link from its bucket to the copy A address crosses two strips. The row ends 20 um west of the keep-out, and the channels are as wide as that leaves, 100 um at most. At five banks the row needs nine strips (1,722 um), three gaps (60 um) and five channels, which leaves 74.4 um per channel.
+The SRAMs stand as vertical strips, 191.34 um wide and 784.48 um tall, in one row along the north edge of the core. Strips are paired by role, and each pair faces a shared channel with its pin edges. Back-to-back pairs stand 20 um apart. With an odd bank count the first bank stands alone at the west end with a channel of its own, so the order from west to east at five banks is bank 0, bank 1 and bank 2, bank 3 and bank 4, copy A and copy B, result 0 and result 1. The chain bank (bank 4) is the strip nearest copy A, so the link from its bucket to the copy A address crosses two strips. The row ends 20 um west of the keep-out, and the channels are as wide as that leaves, 100 um at most. At five banks the row needs nine strips (1,722 um), three gaps (60 um) and five channels, which leaves 75.4 um per channel at the frozen outline.
 
 Each SRAM's capture flops are placed beside its output pins, and its compare logic and write-data registers stay in its channel. The strips block Metal1 to Metal4, so the east-west crossings between channels run on Metal5 over the strips, and north-south traffic runs inside the channels.
 
