@@ -100,5 +100,21 @@ Runs
      - 1,068 (allowed)
      - 0
      - 693,489
+   * - five banks, key copy in each channel, one round of repair on extracted routes, sign-off run full3 (stopped during DRC)
+     - repair, GDS
+     - met
+     - 0
+     - -0.412
+     - 336 (allowed)
+     - 0 after detailed route
+     - 715,957
+   * - the same, second round of repair, sign-off run full4
+     - repair, GDS
+     - +0.326
+     - 0
+     - -0.044
+     - 336 (allowed)
+     - 0 after detailed route
+     - 717,187
 
 Setup is at the slow corner in func. Up to placement the clocks are ideal and hold is not timed. From the clock tree on, hold is the worst over the slow and fast corners, and the last row is sign-off's, on extracted parasitics.
