@@ -64,4 +64,6 @@ Full4 judged the database after the second round, which ran repair.tcl of commit
    bank_channel[1].bank.ram.memory/A_DIN[37]    0.595200    0.760484   -0.165284 (VIOLATED)
    bank_capture[299]$_DFF_P_/Q           300.000000  319.805115  -19.805094 (VIOLATED)
 
+Full4 also passed DRC (862 rules in 37 minutes, density not checked) and LVS. Its verdict was SIGNOFF FAIL rather than OPEN only because the pending list it read still held the rows of full2 that full4 no longer fails; those rows were then removed.
+
 Not run: ``make signoff`` from a clean checkout, and the release bars. Full3 was stopped during DRC once full4 had started, so its DRC result is not known.
