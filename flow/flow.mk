@@ -78,17 +78,20 @@ $(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.stamp
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.stamp
 	$(flow_openroad) flow/lib/route.tcl > $(FLOW_BUILD)/route.log 2>&1 || (tail -20 $(FLOW_BUILD)/route.log; false)
 
-# Two rounds of repair on the extracted routes: the first leaves a few misses on nets that it
-# rerouted, which the second sees with their own parasitics. Extraction runs in a session of its own.
+# Three rounds of repair on the extracted routes: each round leaves a few misses on the nets that
+# it rerouted, which the next sees with their own parasitics. Extraction runs in a session of its own.
 $(FLOW_BUILD)/%.slow.spef: $(FLOW_BUILD)/%.odb flow/lib/extract.tcl
 	FLOW_STAGE=$* $(flow_openroad) flow/lib/extract.tcl > $(FLOW_BUILD)/$*.extract.log 2>&1 || (tail -20 $(FLOW_BUILD)/$*.extract.log; false)
 
-$(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/repair.stamp $(FLOW_BUILD)/route.slow.spef
-	FLOW_FROM=route FLOW_TO=repair $(flow_openroad) flow/lib/repair.tcl > $(FLOW_BUILD)/repair.log 2>&1 || (tail -20 $(FLOW_BUILD)/repair.log; false)
+$(FLOW_BUILD)/repair1.odb: $(FLOW_BUILD)/repair.stamp $(FLOW_BUILD)/route.slow.spef
+	FLOW_FROM=route FLOW_TO=repair1 $(flow_openroad) flow/lib/repair.tcl > $(FLOW_BUILD)/repair1.log 2>&1 || (tail -20 $(FLOW_BUILD)/repair1.log; false)
+
+$(FLOW_BUILD)/repair2.odb: $(FLOW_BUILD)/repair1.odb $(FLOW_BUILD)/repair1.slow.spef
+	FLOW_FROM=repair1 FLOW_TO=repair2 $(flow_openroad) flow/lib/repair.tcl > $(FLOW_BUILD)/repair2.log 2>&1 || (tail -20 $(FLOW_BUILD)/repair2.log; false)
 
 # final.def is written with final.odb, in the same session
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/repair.odb $(FLOW_BUILD)/repair.slow.spef
-	FLOW_FROM=repair FLOW_TO=final $(flow_openroad) flow/lib/repair.tcl > $(FLOW_BUILD)/final.log 2>&1 || (tail -20 $(FLOW_BUILD)/final.log; false)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/repair2.odb $(FLOW_BUILD)/repair2.slow.spef
+	FLOW_FROM=repair2 FLOW_TO=final $(flow_openroad) flow/lib/repair.tcl > $(FLOW_BUILD)/final.log 2>&1 || (tail -20 $(FLOW_BUILD)/final.log; false)
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/lib/gds.py
 	$(PYTHON_EXE) flow/lib/gds.py $(FLOW_BUILD)/final.def $@.partial $(filter %.lef,$(flow_views)) --cells $(flow_cells) \

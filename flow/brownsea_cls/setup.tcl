@@ -110,5 +110,6 @@ set capacitance_scale(fast) 0.88
 set routed_slew_margin 10
 set routed_cap_margin 10
 set routed_setup_margin 0.05
-set routed_hold_margin 0.03
+set routed_hold_margin 0.06
+set electrical_buffer sg13g2_buf_8
 set antenna_rounds 3
