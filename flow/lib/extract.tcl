@@ -5,7 +5,6 @@ set stage $::env(FLOW_STAGE)
 read_db $build/$stage.odb
 source flow/lib/timing.tcl
 set ::clock_tree_built 1
-read_flow_constraints
 
 # Extraction reorders the stored wires, after which the router misreads them, so it runs in a session
 # of its own that writes no database.
@@ -21,6 +20,7 @@ foreach corner {slow fast} {
   exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $capacitance_scale($corner) PF/" $build/$stage.spef > $build/$stage.$corner.spef
   read_spef -corner $corner $build/$stage.$corner.spef
 }
+read_flow_constraints
 
 puts "extract: $stage"
 report_worst_slack -max -digits 3

@@ -7,13 +7,15 @@ set to $::env(FLOW_TO)
 read_db $build/$from.odb
 source flow/lib/timing.tcl
 set ::clock_tree_built 1
-read_flow_constraints
 set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock Metal2-[lindex $signal_layers end]
 
-# the routed wires as extracted at the slow and fast corners
+# The routed wires as extracted at the slow and fast corners, ahead of the constraints: the port
+# budgets count from the clock's mean arrival, which the SDC measures as it is read. Read before the
+# parasitics, it left input hold 85 ps better than sign-off's at fast (sign-off run full5).
 foreach corner {slow fast} {
   read_spef -corner $corner $build/$from.$corner.spef
 }
+read_flow_constraints
 
 # every pin as it stands, so that nets whose pins move or change lose their wires below
 proc net_pins {} {
