@@ -31,7 +31,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - Write-data and mask registers are loaded only at edges that do not write their SRAM. Their paths carry a one-cycle hold multicycle, checked by an assertion in every run.
      - Loading-rule assertions in every bench run; hold reports at slow and fast; hold-buffer share script.
-     - The assertions pass in every run of full2, and none of the ten worst hold paths reported in full2 ends on a write-data or mask pin. Hold is open.
+     - passed: the assertions pass in every bench run, and hold is met in every mode and corner in run full6
    * - At five banks the row of nine strips with 100 um channels and the keep-out did not fit a 52% outline, and an odd count split the copy and result pairs.
      - medium
      - Strips are paired by role with a lone first bank at the west end, channels narrow to about 80 um at five banks, and the chain bank stands nearest copy A.
@@ -46,7 +46,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - The integration notes give a window of 0 to 0.5 ns, and the constraints set it as source latency on ``axi_clk``.
      - Sign-off timing in the functional mode at slow and fast.
-     - open: ``func`` timing misses setup and hold in run full2, though not on the paths between the clocks
+     - passed: setup and hold in ``func`` at every corner in run full6
    * - An asynchronous reset assertion dropped ``desc_valid`` or ``keyN_ready`` inside the partner's capture window, so a partner not in reset could take a corrupt descriptor or count a key that was never stored.
      - medium
      - Each domain's synchroniser asserts and releases on a clock edge, and data outputs carry no reset.

@@ -66,4 +66,38 @@ Full4 judged the database after the second round, which ran repair.tcl of commit
 
 Full4 also passed DRC (862 rules in 37 minutes, density not checked) and LVS. Its verdict was SIGNOFF FAIL rather than OPEN only because the pending list it read still held the rows of full2 that full4 no longer fails; those rows were then removed.
 
-Not run: ``make signoff`` from a clean checkout, and the release bars. Full3 was stopped during DRC once full4 had started, so its DRC result is not known.
+Rounds three and four
+---------------------
+
+Two more causes were found after full4, and each was fixed in repair.tcl.
+
+* repair_design left the eight slew and seven capacitance misses of full4 untouched in both rounds, because it times the nets that it changes without wire parasitics (EST-0027). Each round now reads the violators on the extracted wires first, upsizes their drivers (buffers and inverters to drive 8, other cells to the next drive) or puts a drive-8 buffer beside a driver that has no larger twin, and repairs hold to a 0.06 ns margin. A third round on full4's database upsized 11 drivers and buffered one, and left no slew or capacitance miss. Its last detailed route kept one Metal5 short, which a reroute of the two nets and of the nets with extended points cleared. Nets named in the previous round's routing report now lose their wires at the start of each round. Sign-off run full5 judged that database, and it failed only hold, on the same six endpoints as full4.
+* The flow saw those endpoints as met because it read the constraints before the parasitics. The SDC measures the clock's mean arrival for the port budgets as it is read, so the input delays of the key ports came from an unloaded clock tree, and the flow's hold at fast read 85 ps better than sign-off's. With the parasitics read first, the flow's own figure for the worst of them went from +0.042 to -0.081 ns, and a fourth round inserted 22 hold buffers. ``signoff run --only timing`` on the result (run timing6) passed every slack, electrical and clock item, and full6 judged it. Full6 gave SIGNOFF PASS, with DRC (862 rules in 30 minutes) and LVS clean.
+
+The database of full6 was built by hand, stage by stage: rounds one and two with repair.tcl of commit efaf07b, round three with that of commit 9b3d105 and the reroute that followed it, and round four with that of commit 20c81c5. ``make`` on commit 20c81c5 runs three rounds of the last script instead, so its database differs from full6's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full4
+     - full5 (round three)
+     - full6 (round four)
+   * - setup, func, slow (ns)
+     - +0.326
+     - met
+     - met
+   * - hold, worst (ns)
+     - -0.044 at fast (6 endpoints in all)
+     - -0.043 at fast (6 endpoints in all)
+     - met
+   * - slew and capacitance pins over, slow
+     - 8 and 7
+     - none
+     - none
+   * - antenna, routing violations
+     - none
+     - none
+     - none
+
+Not run: ``make signoff`` from a clean checkout, and the release bars. Full3 was stopped during DRC once full4 had started, and full5 once its timing had been read, so neither DRC result is known.

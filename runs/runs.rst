@@ -116,5 +116,21 @@ Runs
      - 336 (allowed)
      - 0 after detailed route
      - 717,187
+   * - the same, third round with driver upsizing and a cleanup reroute, sign-off run full5 (stopped after timing)
+     - repair, GDS
+     - met
+     - 0
+     - -0.043
+     - 336 (allowed)
+     - 0 after detailed route
+     - 719,009
+   * - the same, fourth round with the parasitics read before the constraints, sign-off run full6
+     - repair, GDS
+     - +0.330
+     - 0
+     - +0.002
+     - 336 (allowed)
+     - 0 (DRC deck clean)
+     - 723,280
 
 Setup is at the slow corner in func. Up to placement the clocks are ideal and hold is not timed. From the clock tree on, hold is the worst over the slow and fast corners, and the last row is sign-off's, on extracted parasitics.

@@ -5,17 +5,17 @@ brownsea_cls,bench_lookup_mps,109.884
 brownsea_cls,bench_peak_lookup_mps,120.005
 brownsea_cls,bench_power_from_ns,9058
 brownsea_cls,bench_power_to_ns,125953
-brownsea_cls,cell_area_um2,719794
+brownsea_cls,cell_area_um2,723282
 brownsea_cls,core_area_um2,3.71594e+06
 brownsea_cls,die_area_um2,3.80475e+06
 brownsea_cls,excepted_endpoints,3492
 brownsea_cls,exceptions,13
-brownsea_cls,hold_slack_ns,-0.043584
+brownsea_cls,hold_slack_ns,0.001762
 brownsea_cls,max_delays_ns,24.999
 brownsea_cls,multicycles,1
 brownsea_cls,period_ns,8.333
-brownsea_cls,power_mw,55.3775
-brownsea_cls,setup_slack_ns,0.325991
+brownsea_cls,power_mw,55.4424
+brownsea_cls,setup_slack_ns,0.330326
 brownsea_cls,synth_cells,23912
 brownsea_cls,timed_endpoints,43334
-brownsea_cls,wire_length_um,2.55239e+06
+brownsea_cls,wire_length_um,2.56291e+06
