@@ -8,6 +8,7 @@ BUILD := build/$(DESIGN)
 CORES ?= 8
 
 include flow/flow.mk
+include flow/eco.mk
 include model/model.mk
 
 .PHONY: all bench early ci signoff check-floorplan xcheck
