@@ -35,6 +35,7 @@ signoff: finish views
 	signoff run $(CONFIG) -j $(CORES) --out build/signoff/$(DESIGN)
 	$(MAKE) xcheck scan-shift hold-buffers
 	openroad -exit -no_init -threads $(CORES) scripts/check_floorplan.tcl -db $(BUILD)/final.odb
+	$(MAKE) eco-signoff
 
 # feed points for the IR check, committed; rerun only when the grid moves
 .PHONY: power-sources

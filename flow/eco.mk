@@ -19,8 +19,8 @@ kit-release: $(eco_kit_files)
 $(eco_kit_files) &: scripts/kit_release.py
 	$(PYTHON_EXE) scripts/kit_release.py $(ECO_KIT)
 
-# The ECO on the frozen routed database, in two rounds as the flow's own repair: the first swaps the
-# banned cells and repairs, the second repairs what the first one's rerouting left. Each round reads
+# The ECO on the frozen routed database, in three rounds like the flow's own repair: the first swaps
+# the banned cells and repairs, the others repair what the round before left. Each round reads
 # parasitics extracted with the release's rules in a session of its own.
 eco: $(ECO_BUILD)/final.gds
 
@@ -44,8 +44,14 @@ $(ECO_BUILD)/round.odb: $(ECO_FROZEN)/final.odb $(ECO_BUILD)/frozen.slow.spef $(
 	ECO_FROM=$< ECO_PARASITICS=$(ECO_BUILD)/frozen ECO_TO=round ECO_SWAP=1 $(eco_openroad) flow/lib/eco.tcl \
 	  > $(ECO_BUILD)/round.log 2>&1 || (tail -20 $(ECO_BUILD)/round.log; false)
 
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/round.odb $(ECO_BUILD)/round.slow.spef $(eco_round_inputs)
-	ECO_FROM=$< ECO_PARASITICS=$(ECO_BUILD)/round ECO_TO=final ECO_SWAP=0 $(eco_openroad) flow/lib/eco.tcl \
+$(ECO_BUILD)/repaired.odb: $(ECO_BUILD)/round.odb $(ECO_BUILD)/round.slow.spef $(eco_round_inputs)
+	ECO_FROM=$< ECO_PARASITICS=$(ECO_BUILD)/round ECO_TO=repaired ECO_SWAP=0 $(eco_openroad) flow/lib/eco.tcl \
+	  > $(ECO_BUILD)/repaired.log 2>&1 || (tail -20 $(ECO_BUILD)/repaired.log; false)
+
+# The third round repairs hold in the shift mode, where the resets into their synchronizers and the
+# scan inputs are timed; the first ECO left them 22 ps short at fast under the release's capacitance.
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/repaired.odb $(ECO_BUILD)/repaired.slow.spef $(eco_round_inputs)
+	ECO_FROM=$< ECO_PARASITICS=$(ECO_BUILD)/repaired ECO_TO=final ECO_SWAP=0 ECO_MODE=shift $(eco_openroad) flow/lib/eco.tcl \
 	  > $(ECO_BUILD)/final.log 2>&1 || (tail -20 $(ECO_BUILD)/final.log; false)
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/lib/gds.py

@@ -57,11 +57,17 @@ set ::clock_tree_built 1
 
 # Typical takes the nominal extraction, as sign-off does. The parasitics come ahead of the
 # constraints, since the SDC measures the clock's mean arrival for the port budgets as it is read.
+# The last round takes the shift mode's constraints, which time the resets' hold into their
+# synchronizers and the scan inputs' hold, both of which the functional constraints leave out.
 proc read_parasitics {stage} {
   read_spef -corner slow $stage.slow.spef
   read_spef -corner typical $stage.spef
   read_spef -corner fast $stage.fast.spef
-  read_flow_constraints
+  if {[info exists ::env(ECO_MODE)]} {
+    read_constraints constraints/$::env(ECO_MODE).sdc
+  } else {
+    read_flow_constraints
+  }
 }
 
 # the clock pins of registers, macros and clock gates, with the worst slew at typical in ps, worst first;
