@@ -132,5 +132,13 @@ Runs
      - 336 (allowed)
      - 0 (DRC deck clean)
      - 723,280
+   * - late kit release ECO on the database of full6, three rounds, sign-off run eco2
+     - ECO, GDS
+     - +0.266
+     - 0
+     - +0.058
+     - not reported
+     - 0 (DRC deck clean)
+     - 731,440
 
 Setup is at the slow corner in func. Up to placement the clocks are ideal and hold is not timed. From the clock tree on, hold is the worst over the slow and fast corners, and the last row is sign-off's, on extracted parasitics.
