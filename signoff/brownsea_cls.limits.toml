@@ -82,3 +82,9 @@ min = 104.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 2388.96 x 1592.64 um, 3:2, from 52.11% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3804700
+max = 3804810

@@ -55,8 +55,3 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers sit at word addresses and the byte offset is ignored, as the interface specification states"
 
-# the outline fixed at RTL freeze, 2388.96 x 1592.64 um
-[[goal]]
-figure = "die_area_um2"
-min = 3804700
-max = 3804800

@@ -20,12 +20,6 @@ gds = "$eco/final.gds"
 start = "$frozen/final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 
-# the outline fixed at RTL freeze, 2388.96 x 1592.64 um
-[[goal]]
-figure = "die_area_um2"
-min = 3804700
-max = 3804800
-
 # beyond the swaps of banned cells, at most 5% of the frozen cells may move or be added
 [[goal]]
 figure = "eco_changed_fraction"
