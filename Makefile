@@ -11,7 +11,7 @@ include flow/flow.mk
 include flow/eco.mk
 include model/model.mk
 
-.PHONY: all bench early ci signoff check-floorplan xcheck
+.PHONY: all bench early ci signoff frozen-signoff check-floorplan xcheck
 
 all: finish views
 
@@ -31,11 +31,16 @@ ci:
 	scripts/ci.sh
 
 # the sign-off command, then the project's own checks of what it does not measure
-signoff: finish views
-	signoff run $(CONFIG) -j $(CORES) --out build/signoff/$(DESIGN)
+# and the same for the ECO's build, which make -j2 runs beside the frozen build's sign-off
+# (SIGNOFF_FLAGS=--record writes runs/signoff.csv from these runs)
+SIGNOFF_FLAGS ?=
+
+signoff: frozen-signoff eco-signoff
+
+frozen-signoff: finish views
+	signoff run $(CONFIG) -j $(CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 	$(MAKE) xcheck scan-shift hold-buffers
 	openroad -exit -no_init -threads $(CORES) scripts/check_floorplan.tcl -db $(BUILD)/final.odb
-	$(MAKE) eco-signoff
 
 # feed points for the IR check, committed; rerun only when the grid moves
 .PHONY: power-sources

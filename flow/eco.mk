@@ -79,6 +79,6 @@ eco-check-case: $(ECO_BUILD)/final.odb scripts/check_eco.tcl tests/cases/bad_eco
 
 # the sign-off command on the ECO's build and the project's own checks of what it does not measure
 eco-signoff: $(ECO_BUILD)/final.gds eco-check eco-check-case
-	signoff run signoff/$(FLOW_BLOCK)_eco.toml -j $(ECO_THREADS) $(eco_vars) --out $(ECO_SIGNOFF)
+	signoff run signoff/$(FLOW_BLOCK)_eco.toml -j $(ECO_THREADS) $(SIGNOFF_FLAGS) $(eco_vars) --out $(ECO_SIGNOFF)
 	openroad -no_init -exit -threads $(ECO_THREADS) -db $(ECO_BUILD)/final.odb scripts/check_hold_buffers.tcl
 	openroad -no_init -exit -threads $(ECO_THREADS) -db $(ECO_BUILD)/final.odb scripts/check_floorplan.tcl

@@ -8,6 +8,21 @@ synth = "build/brownsea_cls/synth.v"
 odb = "build/brownsea_cls/final.odb"
 gds = "build/brownsea_cls/final.gds"
 
+# The kit's own Liberty in place of the copy that sign-off takes by default, an older revision of
+# the same views (0.1.3, against the kit's 0.1.4) whose cells are faster: on the frozen build it read
+# setup 239 ps and hold 37 ps better than the kit, which the flow and the ECO time with.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

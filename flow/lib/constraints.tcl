@@ -34,4 +34,20 @@ proc read_flow_constraints {} {
   read_constraints constraints/func.sdc
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
+
+  # The functional constraints leave out the hold of the resets into their synchronisers and of the
+  # scan inputs, which the test modes time from the clock's mean arrival with no budget. The flow times
+  # them the same way, so that its hold repair covers what sign-off measures in the shift mode.
+  set test_inputs [get_ports {rst_n axi_rst_n scan_in*}]
+  unset_path_exceptions -hold -from [get_ports {rst_n axi_rst_n}]
+  unset_path_exceptions -from [get_ports scan_in*]
+  unset_input_delay $test_inputs
+  set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports {rst_n scan_in*}]
+  set_input_delay {*}[at_mean_arrival axi_clk] -max 0.0 [get_ports axi_rst_n]
+  # In the test modes axi_clk comes without its 0.5 ns port window, which here delays the capture
+  # only, so the reset's hold starts 0.5 ns late to match.
+  set_input_delay {*}[at_mean_arrival axi_clk] -min 0.5 [get_ports axi_rst_n]
+  # rst_n also reaches the first stage of an axi_clk synchroniser, whose capture the window delays
+  # by 0.5 ns that no offset at rst_n can take back; sign-off's shift mode times that one path.
+  set_false_path -hold -from [get_ports rst_n] -to [get_clocks axi_clk]
 }
