@@ -1,7 +1,7 @@
 Brownsea-CLS specification
 ==========================
 
-Brownsea-CLS is the upstream flow classifier of a 16-port GPON OLT line card. It takes the keys that four framer quads extract from GEM fragments and 1G-EPON frames, finds each key's flow in a hashed table, and passes one descriptor per key to the queue manager. Software inserts and deletes flows over AXI4-Lite while lookups go on. The block is one flat level, ``brownsea_cls``, on IHP SG13G2 at 120 MHz, with eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs.
+Brownsea-CLS is the upstream flow classifier of a 16-port GPON OLT line card. It takes the keys that four framer quads extract from GEM fragments and 1G-EPON frames, finds each key's flow in a hashed table, and passes one descriptor per key to the queue manager. Software inserts and deletes flows over AXI4-Lite while lookups go on. The block is one flat level, ``brownsea_cls``, on IHP SG13G2 at 120 MHz, with nine ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs, one for each of its five hash banks and four for the overflow copies and the results.
 
 The behaviour at the ports, the register map and the table placement rules are given in the Brownsea-CLS interface document. This document describes how the block meets them.
 
