@@ -39,10 +39,58 @@ signoff: frozen-signoff eco-signoff
 
 frozen-signoff: finish views
 	signoff run $(CONFIG) -j $(CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
-	$(MAKE) xcheck scan-shift hold-buffers
+	$(MAKE) xcheck scan-shift hold-buffers views-check views-check-case check-abstract-case clock-report clock-report-case
 	openroad -exit -no_init -threads $(CORES) scripts/check_floorplan.tcl -db $(BUILD)/final.odb
 
 # feed points for the IR check, committed; rerun only when the grid moves
 .PHONY: power-sources
 power-sources: $(BUILD)/place.odb
 	FLOW_DB=$(BUILD)/place.odb SOURCES_OUT=signoff/$(DESIGN).power.toml openroad -exit -no_init scripts/power_sources.tcl
+
+# Clock insertion delay, skew and the offset between the two trees at the crossing registers, on the
+# final database of each build, one corner a session since the clock latencies mix with several
+# loaded. The ECO is timed with the late release's standard cells and its own extraction.
+CLOCK_OUT ?= build/clock_report
+CLOCK_THREADS ?= 4
+ECO_CLOCK_PARASITICS ?= $(ECO_BUILD)/final
+clock_report = openroad -no_init -exit -threads $(CLOCK_THREADS) scripts/clock_report.tcl
+
+.PHONY: clock-report eco-clock-report clock-report-case
+
+clock-report: $(CLOCK_OUT)/frozen.slow.clock $(CLOCK_OUT)/frozen.fast.clock
+	@cat $^
+
+eco-clock-report: $(CLOCK_OUT)/eco.slow.clock $(CLOCK_OUT)/eco.fast.clock
+	@cat $^
+
+$(CLOCK_OUT)/frozen.%.clock: $(BUILD)/final.odb $(BUILD)/final.slow.spef scripts/clock_report.tcl $(flow_constraints)
+	@mkdir -p $(CLOCK_OUT)
+	CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.$*.spef CLOCK_CORNER=$* $(clock_report) > $@.log 2>&1 \
+	  || (tail -20 $@.log; false)
+	grep "^clock_report " $@.log > $@
+
+$(CLOCK_OUT)/eco.%.clock: $(ECO_BUILD)/final.odb $(ECO_CLOCK_PARASITICS).slow.spef scripts/clock_report.tcl \
+  $(eco_kit_files) $(flow_constraints)
+	@mkdir -p $(CLOCK_OUT)
+	CLOCK_DB=$(ECO_BUILD)/final.odb CLOCK_SPEF=$(ECO_CLOCK_PARASITICS).$*.spef CLOCK_CORNER=$* CLOCK_RELEASE=$(ECO_KIT) \
+	  $(clock_report) > $@.log 2>&1 || (tail -20 $@.log; false)
+	grep "^clock_report " $@.log > $@
+
+# the report must fail on a database whose axi_clk port is cut from its tree, on a SPEF that ends
+# after its first net and on a SPEF that is missing
+clock-report-case: $(BUILD)/final.odb $(BUILD)/final.slow.spef scripts/clock_report.tcl tests/cases/clock_no_sinks.tcl
+	@mkdir -p $(CLOCK_OUT)
+	FLOW_DB=$(BUILD)/final.odb FLOW_BAD_DB=$(CLOCK_OUT)/no_sinks.odb openroad -no_init -exit -threads $(CLOCK_THREADS) \
+	  tests/cases/clock_no_sinks.tcl > $(CLOCK_OUT)/no_sinks.log 2>&1 || (tail -20 $(CLOCK_OUT)/no_sinks.log; false)
+	! CLOCK_DB=$(CLOCK_OUT)/no_sinks.odb CLOCK_SPEF=$(BUILD)/final.slow.spef CLOCK_CORNER=slow $(clock_report) \
+	  > $(CLOCK_OUT)/no_sinks.check 2>&1
+	grep -q "axi_clk reaches no register" $(CLOCK_OUT)/no_sinks.check
+	sed '/^\*END/q' $(BUILD)/final.slow.spef > $(CLOCK_OUT)/one_net.slow.spef
+	! CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(CLOCK_OUT)/one_net.slow.spef CLOCK_CORNER=slow $(clock_report) \
+	  > $(CLOCK_OUT)/one_net.check 2>&1
+	grep -q "clock drivers without parasitics" $(CLOCK_OUT)/one_net.check
+	rm -f $(CLOCK_OUT)/missing.slow.spef
+	! CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(CLOCK_OUT)/missing.slow.spef CLOCK_CORNER=slow $(clock_report) \
+	  > $(CLOCK_OUT)/missing.check 2>&1
+	grep -q "cannot read $(CLOCK_OUT)/missing.slow.spef" $(CLOCK_OUT)/missing.check
+	@grep -h "^Error" $(CLOCK_OUT)/no_sinks.check $(CLOCK_OUT)/one_net.check $(CLOCK_OUT)/missing.check

@@ -1,7 +1,141 @@
 Brownsea-CLS integration notes
 ==============================
 
-Brownsea-CLS is delivered as a hard block for flat placement in the line-card chip. The hand-off views are the GDS, the LEF abstract, Liberty timing views at the slow, typical and fast corners, the routed netlist, the SPEF and the SDC of each mode. This document states what the chip must provide and what it may assume.
+Brownsea-CLS is delivered as a hard block for flat placement in the line-card chip. Its outline is 2388.96 x 1592.64 um, and every coordinate below is in um from the south-west corner of that outline, in the block's own orientation. This document states what the chip must provide at the block's boundary and what it may assume about the block.
+
+Two builds are handed over. The frozen build is the routed database that sign-off run ``full6`` signed off. The ECO build is that database after the late kit release, signed off in run ``eco2``. The chip is made with the late release, so chip integration takes the ECO build, and the frozen build's views and records are kept beside it for reference.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the frozen build, ``make eco-views`` those of the ECO build, and ``make handoff`` both. Each build gives the same set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - The full layout, standard cells and SRAMs included.
+   * - LEF abstract
+     - The outline, the signal pins, the TopMetal1 supply pins and the routing obstructions.
+   * - Liberty
+     - Timing models of the block at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, in the functional mode.
+   * - Netlist
+     - The routed netlist, and a power-connected netlist with the ``VDD`` and ``VSS`` connections of every cell and SRAM.
+   * - SPEF
+     - The extracted parasitics of the routed design, one file for each corner.
+   * - SDC
+     - The constraints of each mode, ``func``, ``shift`` and ``capture``.
+
+The sign-off records of both builds are ``runs/signoff.csv``, the run table and the run records in ``runs/``, and the sign-off configurations in ``signoff/``. The abstract carries no antenna figures for its pins, so an antenna check that reads the abstract sees no gate area behind the block's inputs. The kit's antenna deck on the chip's merged GDS does see it.
+
+Outline and pins
+----------------
+
+The signal pins stand on the west, east and south edges, and the north edge has none. Each pin is a rectangle at the die edge, 0.72 um deep and 0.20 um wide. The positions below were read from the final database of sign-off run ``full6``, and the ECO database of run ``eco2`` holds exactly the same pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span along the edge
+     - Pitch
+   * - West
+     - Metal3
+     - 168
+     - y 97.44 to 772.80
+     - 2.52 um within a link
+   * - East
+     - Metal3
+     - 66
+     - y 848.40 to 1012.20
+     - 2.52 um
+   * - South
+     - Metal2
+     - 128
+     - x 1002.72 to 1307.52
+     - 2.40 um
+   * - Over the whole block
+     - TopMetal1
+     - 78 ``VDD`` and 79 ``VSS`` straps
+     - x 17.64 to 2376.36
+     - 15.12 um, alternating nets
+
+Within each group below the pins follow the order given, with bus bits in ascending order, from south to north on the west and east edges and from west to east on the south edge. Positions are pin centres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports, in order
+     - Edge
+     - Layer
+     - Pins
+     - Position
+   * - ``key0_valid``, ``key0_ready``, ``key0_data[39:0]``
+     - West
+     - Metal3
+     - 42
+     - y 97.44 to 200.76
+   * - ``key1_valid``, ``key1_ready``, ``key1_data[39:0]``
+     - West
+     - Metal3
+     - 42
+     - y 288.96 to 392.28
+   * - ``key2_valid``, ``key2_ready``, ``key2_data[39:0]``
+     - West
+     - Metal3
+     - 42
+     - y 477.96 to 581.28
+   * - ``key3_valid``, ``key3_ready``, ``key3_data[39:0]``
+     - West
+     - Metal3
+     - 42
+     - y 669.48 to 772.80
+   * - ``desc_valid``, ``desc_ready``, ``desc_data[63:0]``
+     - East
+     - Metal3
+     - 66
+     - y 848.40 to 1012.20
+   * - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - South
+     - Metal2
+     - 18
+     - x 1002.72 to 1043.52
+   * - ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``
+     - South
+     - Metal2
+     - 4
+     - x 1045.92, 1048.32, 1050.72 and 1053.12
+   * - ``s_axi_awaddr[11:0]``, ``s_axi_awready``, ``s_axi_awvalid``
+     - South
+     - Metal2
+     - 14
+     - x 1055.52 to 1086.72
+   * - ``s_axi_wdata[31:0]``, ``s_axi_wready``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``
+     - South
+     - Metal2
+     - 38
+     - x 1089.12 to 1177.92
+   * - ``s_axi_bready``, ``s_axi_bresp[1:0]``, ``s_axi_bvalid``
+     - South
+     - Metal2
+     - 4
+     - x 1180.32 to 1187.52
+   * - ``s_axi_araddr[11:0]``, ``s_axi_arready``, ``s_axi_arvalid``
+     - South
+     - Metal2
+     - 14
+     - x 1189.92 to 1221.12
+   * - ``s_axi_rdata[31:0]``, ``s_axi_rready``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid``
+     - South
+     - Metal2
+     - 36
+     - x 1223.52 to 1307.52
+
+The LEF abstract gives every pin's exact shape.
 
 Clocks
 ------
@@ -22,12 +156,241 @@ Clocks
      - The same 25 MHz test clock
      - The source of ``clk`` divided by two.
 
-Each rising edge of ``axi_clk`` must coincide with a rising edge of ``clk``. The divider may delay ``axi_clk`` by 0 to 0.5 ns relative to ``clk`` at the block's clock ports. The block's constraints time every path between the domains across that window, and the chip must keep the skew between the two clock ports inside it. The two clocks are treated as related, and there is no synchroniser between them.
+Each rising edge of ``axi_clk`` must coincide with a rising edge of ``clk``. At the block's clock ports the chip must deliver ``axi_clk`` between 0 and 0.5 ns after ``clk``, and never ahead of it. The functional constraints carry this window as source latency on ``axi_clk`` (0 ns early, 0.5 ns late), and every path between the two domains is timed across it. The two clocks are treated as related, and there is no synchroniser between them.
+
+In the test modes both clock ports carry the test clock, and the constraints take it at both ports at the same instant, without the window. A skew between the two ports in those modes was not timed, so the chip drives both from the one test clock with matched delays.
+
+Clock tree figures
+~~~~~~~~~~~~~~~~~~
+
+The tables below were measured by ``scripts/clock_report.tcl`` on the frozen database of sign-off run ``full6`` and the ECO database of run ``eco2``, with ``make clock-report`` and ``make eco-clock-report``. Each corner was timed in a session of its own with the functional constraints and the flow's extraction of that corner, read before the constraints. The frozen build was timed with the kit's Liberty and extraction rules, and the ECO build with the late release's.
+
+Insertion delay runs from the rising edge at the clock port to the rising edge at a sink's clock pin. It leaves out the source latency, so the 0 to 0.5 ns window of ``axi_clk`` comes on top of its figures. Early figures are from the minimum analysis and late ones from the maximum analysis, with the constraints' on-chip variation derates of 0.95 and 1.05 on cells and nets. The sinks are the clock pins of the flip-flops and the scan lockup latch, of the clock gates, and of the SRAMs. Every SRAM is clocked by ``clk``. A clock gate's clock pin stands one branch above the flip-flops that it clocks, so it arrives earlier than they do. Skew is the latest sink of a clock less its earliest, over all its sinks, clock gates included. The offset at the crossing registers is the capturing register's insertion delay less the launching register's, over every pair of registers that a path joins from one clock to the other (scan data and scan enable pins left out), with both figures early or both late. A positive offset means that the capturing clock arrives later.
+
+The 6,295 register and SRAM clock pins found by the script are the 6,295 clock pins that sign-off counts in the functional mode.
+
+.. list-table:: Frozen build, database of sign-off run ``full6`` (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Slow, early
+     - Slow, late
+     - Fast, early
+     - Fast, late
+     - Latest sink or widest pair, slow, late
+   * - ``clk`` insertion, 5,814 flip-flops and latches
+     - 1.755 to 2.584
+     - 1.994 to 2.896
+     - 0.753 to 1.141
+     - 0.864 to 1.288
+     - ``chain.copy_b.write_data[55]$_SDFFCE_PP0P_/CLK``
+   * - ``clk`` insertion, 96 clock gates
+     - 1.017 to 1.871
+     - 1.150 to 2.101
+     - 0.451 to 0.781
+     - 0.513 to 0.886
+     - ``bank_channel[2].bank.key_gate.gate/CLK``
+   * - ``clk`` insertion, 9 SRAMs
+     - 2.065 to 2.485
+     - 2.321 to 2.786
+     - 0.864 to 1.103
+     - 0.979 to 1.248
+     - ``bank_channel[1].bank.ram.memory/A_CLK``
+   * - ``clk`` skew
+     - 1.567
+     - 1.746
+     - 0.690
+     - 0.775
+     -
+   * - ``axi_clk`` insertion, 472 flip-flops
+     - 2.153 to 2.301
+     - 2.429 to 2.595
+     - 0.899 to 0.969
+     - 1.020 to 1.100
+     - ``registers.flow_register.byte_lane[1].lane_value[9]$_DFF_PN0_/CLK``
+   * - ``axi_clk`` insertion, 16 clock gates
+     - 1.584 to 1.871
+     - 1.774 to 2.097
+     - 0.659 to 0.785
+     - 0.740 to 0.885
+     - ``registers.flow_register.byte_lane[1].gate.gate/CLK``
+   * - ``axi_clk`` skew
+     - 0.718
+     - 0.821
+     - 0.310
+     - 0.359
+     -
+   * - Offset, ``clk`` to ``axi_clk``, 277 pairs of 159 and 57 registers
+     - 0.154 to 0.272
+     - 0.185 to 0.296
+     - 0.056 to 0.117
+     - 0.066 to 0.125
+     - ``engine.state[6]$_DFF_PN0_`` to ``s_axi_bresp[1]$_DFFE_PN0P_``
+   * - Offset, ``axi_clk`` to ``clk``, 614 pairs of 266 and 76 registers
+     - -0.445 to -0.168
+     - -0.495 to -0.205
+     - -0.183 to -0.072
+     - -0.202 to -0.088
+     - ``registers.entry[2].result[2]$_DFF_P_`` to ``engine.engine_write[2]$_DFF_P_``
+
+.. list-table:: ECO build, database of sign-off run ``eco2`` (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Slow, early
+     - Slow, late
+     - Fast, early
+     - Fast, late
+     - Latest sink or widest pair, slow, late
+   * - ``clk`` insertion, 5,814 flip-flops and latches
+     - 1.806 to 2.689
+     - 2.050 to 3.012
+     - 0.768 to 1.187
+     - 0.884 to 1.340
+     - ``chain.copy_b.write_data[55]$_SDFFCE_PP0P_/CLK``
+   * - ``clk`` insertion, 96 clock gates
+     - 1.052 to 1.923
+     - 1.189 to 2.159
+     - 0.462 to 0.801
+     - 0.529 to 0.908
+     - ``bank_channel[2].bank.key_gate.gate/CLK``
+   * - ``clk`` insertion, 9 SRAMs
+     - 2.117 to 2.557
+     - 2.379 to 2.866
+     - 0.883 to 1.133
+     - 1.000 to 1.282
+     - ``bank_channel[1].bank.ram.memory/A_CLK``
+   * - ``clk`` skew
+     - 1.637
+     - 1.824
+     - 0.725
+     - 0.811
+     -
+   * - ``axi_clk`` insertion, 472 flip-flops
+     - 2.177 to 2.327
+     - 2.461 to 2.620
+     - 0.908 to 0.976
+     - 1.031 to 1.109
+     - ``registers.flow_register.byte_lane[1].lane_value[8]$_DFF_PN0_/CLK``
+   * - ``axi_clk`` insertion, 16 clock gates
+     - 1.603 to 1.892
+     - 1.795 to 2.121
+     - 0.665 to 0.792
+     - 0.748 to 0.893
+     - ``registers.flow_register.byte_lane[1].gate.gate/CLK``
+   * - ``axi_clk`` skew
+     - 0.724
+     - 0.825
+     - 0.312
+     - 0.361
+     -
+   * - Offset, ``clk`` to ``axi_clk``, 277 pairs of 159 and 57 registers
+     - 0.144 to 0.265
+     - 0.172 to 0.288
+     - 0.051 to 0.113
+     - 0.061 to 0.120
+     - ``engine.state[6]$_DFF_PN0_`` to ``s_axi_bresp[1]$_DFFE_PN0P_``
+   * - Offset, ``axi_clk`` to ``clk``, 614 pairs of 266 and 76 registers
+     - -0.428 to -0.144
+     - -0.475 to -0.178
+     - -0.175 to -0.063
+     - -0.194 to -0.079
+     - ``registers.entry[2].result[2]$_DFF_P_`` to ``engine.engine_write[2]$_DFF_P_``
+
+At the crossing registers the ``axi_clk`` tree arrives later than the ``clk`` tree in every pair, by 0.14 to 0.48 ns at slow and 0.05 to 0.19 ns at fast in the ECO build. The window at the ports adds up to 0.5 ns to that. The typical corner was not measured by the script.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input delay, min and max
+     - Output delay, min and max
+   * - ``keyN_valid``, ``keyN_data``
+     - ``func``
+     - ``clk``
+     - 0 and 4.2 ns
+     -
+   * - ``keyN_ready``
+     - ``func``
+     - ``clk``
+     -
+     - 0 and 4.2 ns
+   * - ``desc_ready``
+     - ``func``
+     - ``clk``
+     - 0 and 3.3 ns
+     -
+   * - ``desc_valid``, ``desc_data``
+     - ``func``
+     - ``clk``
+     -
+     - 0 and 3.3 ns
+   * - ``s_axi_*`` inputs
+     - ``func``
+     - ``axi_clk``
+     - 0 and 7.5 ns
+     -
+   * - ``s_axi_*`` outputs
+     - ``func``
+     - ``axi_clk``
+     -
+     - 0 and 7.5 ns
+   * - Every port except the clocks, ``s_axi_*`` and ``axi_rst_n``
+     - ``shift``, ``capture``
+     - ``clk``
+     - 0 and 10 ns
+     - 0 and 10 ns
+   * - ``s_axi_*``, ``axi_rst_n``
+     - ``shift``, ``capture``
+     - ``axi_clk``
+     - 0 and 10 ns
+     - 0 and 10 ns
+
+Delays count from the mean clock arrival at the block's registers in each mode and corner, not from the clock port. Referred to the clock port, every input and output delay therefore moves later by that arrival. For example, a key input with its 4.2 ns delay may arrive up to 6.397 ns after the edge at the ``clk`` port at the slow corner of run ``full6``. Sign-off measured the mean arrivals below, and in the functional mode the figure of ``axi_clk`` includes half of the 0.5 ns window.
+
+.. list-table:: Mean clock arrival at the registers (ns)
+   :header-rows: 1
+
+   * - Clock and mode
+     - ``full6`` slow
+     - ``full6`` typical
+     - ``full6`` fast
+     - ``eco2`` slow
+     - ``eco2`` typical
+     - ``eco2`` fast
+   * - ``clk``, every mode
+     - 2.197
+     - 1.389
+     - 0.939
+     - 2.249
+     - 1.419
+     - 0.957
+   * - ``axi_clk``, ``func``
+     - 2.630
+     - 1.739
+     - 1.252
+     - 2.657
+     - 1.754
+     - 1.260
+   * - ``axi_clk``, ``shift`` and ``capture``
+     - 2.380
+     - 1.489
+     - 1.002
+     - 2.407
+     - 1.504
+     - 1.010
+
+In the functional mode ``rst_n`` and ``axi_rst_n`` are asynchronous. The block bounds the paths from ``rst_n`` to 8.333 ns and those from ``axi_rst_n`` to 16.666 ns, one period of each reset's own clock, and checks no hold on them. ``scan_in`` and ``scan_out`` carry no functional timing, and ``scan_en`` and ``scan_mode`` are held constant in every mode (see Test). The constraints take the block's inputs as driven by ``sg13g2_buf_4`` cells and its clock ports by ``sg13g2_buf_8`` cells, and each output as loaded by 15 fF.
 
 Resets
 ------
 
-``rst_n`` and ``axi_rst_n`` are active low and may be asserted and released at any time, in either order. The block synchronises each to its own clock. ``rst_n`` must stay low for at least 4 cycles of ``clk`` and ``axi_rst_n`` for at least 2 cycles of ``axi_clk``. After ``rst_n`` the block initialises its table for up to 1,100 cycles of ``clk``, and software reads ``STATUS.READY`` before it posts commands.
+``rst_n`` and ``axi_rst_n`` are active low and may be asserted and released at any time, in either order. The block synchronises each to its own clock, and no port accepts a transfer while the logic behind it is in reset. ``rst_n`` must stay low for at least 4 cycles of ``clk`` and ``axi_rst_n`` for at least 2 cycles of ``axi_clk``. After ``rst_n`` the block initialises its table for up to 1,100 cycles of ``clk``, and software reads ``STATUS.READY`` before it posts commands. The Brownsea-CLS interface document, section Resets, gives the effect of each reset at the ports.
 
 Test
 ----
@@ -39,69 +402,56 @@ Test
      - ``scan_mode``
      - ``scan_en``
      - Clocks
-   * - Functional
+   * - Functional (``func``)
      - 0
      - 0
      - ``clk`` and ``axi_clk`` as above.
-   * - Shift
+   * - Shift (``shift``)
      - 1
      - 1
      - Both clock ports carry the 25 MHz test clock.
-   * - Capture
+   * - Capture (``capture``)
      - 1
      - 0
      - Both clock ports carry the 25 MHz test clock.
 
-The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. In the test modes both resets act directly, bypassing their synchronisers. The tester's input and output timing is 10 ns against the 40 ns test period.
-
-Port timing
------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Input delay
-     - Output delay
-   * - ``keyN_*``
-     - ``clk``
-     - 4.2 ns
-     - 4.2 ns
-   * - ``desc_*``
-     - ``clk``
-     - 3.3 ns
-     - 3.3 ns
-   * - ``s_axi_*``
-     - ``axi_clk``
-     - 7.5 ns
-     - 7.5 ns
-
-Delays count from the mean clock arrival at the block's registers. The block's inputs are driven by ``sg13g2_buf_4`` cells and its outputs see 15 fF, and its clock ports are driven by ``sg13g2_buf_8`` cells.
+The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 785 or 786 flip-flops each in the frozen build (run ``full6``). Chain 5 carries every ``axi_clk`` flip-flop at its end, behind one lockup latch that passes it from ``clk`` to ``axi_clk``. In the test modes both resets act directly, bypassing their synchronisers. The tester's input and output timing is 10 ns against the 40 ns test period, from the mean clock arrival as above. ``scripts/scan_shift.sh`` shifted through all eight chains of the final netlist of each build and passed.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, ``VDD`` and ``VSS``. The block draws no shape on TopMetal2, which belongs to the chip. The block's static IR drop was judged with feed points where the chip's TopMetal2 straps, taken at a 100 um pitch, cross the block's TopMetal1 straps. The 3% limit on static drop is shared between the block and the chip, and the block's grid is sized for half of it, so the chip's own drop above the TopMetal1 pins may take the other half.
+The block's supply pins are its TopMetal1 straps, ``VDD`` and ``VSS``. They run north-south, 4.0 um wide, with the two nets alternating every 15.12 um, so that each net repeats every 30.24 um. The first strap is ``VSS`` at x 17.64 and the last is ``VSS`` at x 2376.36. Each strap runs from y 10.71 (``VSS``) or 11.12 (``VDD``) to y 1580.26, except the 13 straps east of x 2188.96, which stop at y 1391.00 below the keep-out. The block draws no shape on TopMetal2, which belongs to the chip.
+
+The chip's TopMetal2 straps are expected to run east-west across the block with the straps of each net at most 100 um apart, and to join every TopMetal1 strap of their net where they cross it. The TopMetal2 straps are the chip's own, so the kit's rule TM2.bR applies to them over the block too. It asks for 5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for over 50 um.
+
+The static IR-drop limit of 3% per rail is shared between the block and the chip, since their drops add. The block's grid is sized for half of it, so the chip's own drop above the TopMetal1 pins may take the other 1.5%. Sign-off judged the block with ideal supplies at the points where TopMetal2 straps at a 100 um pitch (at y 50, 150 and so on up to 1550) cross the TopMetal1 straps, 1,236 points on each net. The committed list of points holds none on the easternmost ``VSS`` strap at x 2376.36, which both databases hold, so in both runs that strap was fed only through the grid below it.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - Rail
+     - Frozen build, run ``full6``
+     - ECO build, run ``eco2``
+   * - ``VDD``
+     - 2.12 mV, 0.177%
+     - 2.22 mV, 0.185%
+   * - ``VSS``
+     - 2.22 mV, 0.185%
+     - 2.35 mV, 0.196%
+
+Sign-off computes the drop at the typical corner with the power of the workload run, which was 55.4 mW in run ``full6`` and 56.4 mW in run ``eco2``. Both builds stay well inside the block's 1.5% share.
 
 Keep-out
 --------
 
-The chip's process monitor, its ring oscillators and sense wiring, stands in a 200 x 200 um area at the block's north-east corner. The block has no cells there and no shapes on Metal1 to Metal5 or TopMetal1. The chip may route its monitor wiring over that area on any of those layers.
+The chip's process monitor, its ring oscillators and sense wiring, stands in a 200 x 200 um area at the block's north-east corner, x 2188.96 to 2388.96 and y 1392.64 to 1592.64. The block has no cells there and no shapes on Metal1 to Metal5 or TopMetal1. Its database holds a placement blockage and routing obstructions on those six layers over the area, and its TopMetal1 straps stop 1.64 um short of it. The chip may route its monitor wiring over that area on any of those layers. The LEF abstract written from the frozen database of run ``full6`` covers the whole outline with obstructions on Metal1 to TopMetal1, the keep-out included, so a router that takes the abstract as it is keeps out of the area. The obstructions must be cut back there before the monitor wiring is routed against the abstract.
 
-Pin sides
----------
+Density fill and checks
+-----------------------
 
-.. list-table::
-   :header-rows: 1
+The block carries filler cells in its rows but no metal or via fill. Its DRC ran 862 rules of the kit's deck without the density rules, in run ``full6`` and in run ``eco2``, and the SRAMs were taken as black boxes. Density fill over the block's area is therefore left to the chip, whose fill and density check run on the merged GDS. The block's LVS and antenna checks passed in both runs.
 
-   * - Edge
-     - Ports
-   * - West
-     - ``key0_*`` to ``key3_*``
-   * - East
-     - ``desc_*``, south of the keep-out
-   * - South
-     - ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``, ``s_axi_*``, and the scan ports west of the AXI ports
+Late kit release
+----------------
 
-Pins on the west and east edges are on Metal3 and pins on the south edge on Metal2. The LEF abstract gives each pin's place.
+The kit's late release bans the delay cells and the drive-1 buffer and inverter, and raises the capacitance per unit length of Metal2 to Metal5 by 10%. It was applied as an ECO on the frozen routed database of run ``full6``, with the frozen RTL, scripts and database left as they are (run record "Late kit release ECO"). Sign-off run ``eco2`` on commit bd2ba91 gave SIGNOFF PASS under the release's views against the same limits, with setup +0.266 ns, hold +0.058 ns, no banned instance, 2.31% of the standard cells moved or added against the 5% allowed, and clean DRC and LVS. The macros, pins, outline and grid are those of the frozen build. Neither build has been rebuilt from a clean checkout through ``make signoff``, so every figure in this document rests on the databases of runs ``full6`` and ``eco2``.

@@ -11,7 +11,7 @@ eco_kit_files := $(foreach corner,$(eco_corners),$(ECO_KIT)/sg13g2_stdcell_$(cor
 eco_lefs := $(ECO_KIT)/sg13g2_tech.lef $(ECO_KIT)/sg13g2_stdcell.lef $(kit)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 eco_vars := -D frozen=$(ECO_FROZEN) -D eco=$(ECO_BUILD) -D release=$(ECO_KIT)
 
-.PHONY: kit-release eco eco-timing eco-check eco-check-case eco-signoff
+.PHONY: kit-release eco eco-timing eco-check eco-check-case eco-signoff eco-views eco-views-check handoff
 
 # the late kit release: run-time copies of the kit's views, never kept in the repository
 kit-release: $(eco_kit_files)
@@ -62,6 +62,16 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/lib/gds.py
 # where the ECO stands, extracted as sign-off extracts it
 eco-timing: $(ECO_BUILD)/final.slow.spef
 
+# the ECO's hand-off views, as the frozen build's (flow.mk), with the release's Liberty and technology
+eco-views: $(call view_files,$(ECO_BUILD))
+$(eval $(call view_rules,$(ECO_BUILD),$(eco_kit_files),ECO_KIT=$(ECO_KIT)))
+
+eco-views-check: $(call view_files,$(ECO_BUILD)) scripts/read_block_views.tcl scripts/read_macro_views.tcl
+	$(call view_check,$(ECO_BUILD),ECO_KIT=$(ECO_KIT))
+
+# the views of both builds for chip integration
+handoff: views eco-views
+
 # the ECO's own limits: no banned cell, macros, pins and grid in place, at most 5% of cells moved or added
 eco-check: $(ECO_BUILD)/final.odb scripts/check_eco.tcl
 	ECO_FROZEN=$(ECO_FROZEN) FLOW_DB=$< openroad -no_init -exit -threads $(ECO_THREADS) scripts/check_eco.tcl
@@ -78,7 +88,8 @@ eco-check-case: $(ECO_BUILD)/final.odb scripts/check_eco.tcl tests/cases/bad_eco
 	@grep "^FAIL" $(ECO_BUILD)/bad_eco.check
 
 # the sign-off command on the ECO's build and the project's own checks of what it does not measure
-eco-signoff: $(ECO_BUILD)/final.gds eco-check eco-check-case
+eco-signoff: $(ECO_BUILD)/final.gds eco-check eco-check-case eco-views
 	signoff run signoff/$(FLOW_BLOCK)_eco.toml -j $(ECO_THREADS) $(SIGNOFF_FLAGS) $(eco_vars) --out $(ECO_SIGNOFF)
 	openroad -no_init -exit -threads $(ECO_THREADS) -db $(ECO_BUILD)/final.odb scripts/check_hold_buffers.tcl
 	openroad -no_init -exit -threads $(ECO_THREADS) -db $(ECO_BUILD)/final.odb scripts/check_floorplan.tcl
+	$(MAKE) eco-views-check eco-clock-report

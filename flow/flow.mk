@@ -98,19 +98,111 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/lib/gds.py
 	  > $(FLOW_BUILD)/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/gds.log; false)
 	mv $@.partial $@
 
-# hand-off views: Liberty at each corner and SDC for each mode, each in a session of its own
+# Hand-off views of a build, each written in a session of its own: view_rules BUILD,EXTRA,SETTINGS adds
+# their rules, with EXTRA as further inputs of the timing views and SETTINGS for their sessions.
+VIEW_THREADS ?= 4
+view_corners := slow typical fast
+view_files = $(addprefix $(1)/views/$(FLOW_BLOCK),.gds .lef .v .pg.v \
+  $(foreach corner,$(view_corners),_$(corner).lib _$(corner).spef) $(foreach mode,$(flow_modes),.$(mode).sdc))
+view_timing_inputs := flow/lib/views.tcl $(flow_setup) flow/lib/constraints.tcl $(flow_constraints)
+view_session = mkdir -p $(2)/views $(2)/views-logs; \
+  $(3) FLOW_BLOCK=$(FLOW_BLOCK) FLOW_BUILD=$(2) NUM_BANKS=$(NUM_BANKS) FLOW_OUTPUT=$(1).partial \
+  openroad -no_init -exit -threads $(VIEW_THREADS) flow/lib/views.tcl > $(2)/views-logs/$(notdir $(1)).log 2>&1 \
+  || (tail -20 $(2)/views-logs/$(notdir $(1)).log; false)
+
+define view_rules
+$(1)/views/$(FLOW_BLOCK).gds: $(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@.partial
+	mv $$@.partial $$@
+
+# the extraction writes the three corners' parasitics in one session
+$(1)/views/$(FLOW_BLOCK)_slow.spef: $(1)/final.slow.spef
+	@mkdir -p $$(@D)
+	cp $(1)/final.slow.spef $$@.partial
+	mv $$@.partial $$@
+
+$(1)/views/$(FLOW_BLOCK)_typical.spef: $(1)/final.slow.spef
+	@mkdir -p $$(@D)
+	cp $(1)/final.spef $$@.partial
+	mv $$@.partial $$@
+
+$(1)/views/$(FLOW_BLOCK)_fast.spef: $(1)/final.slow.spef
+	@mkdir -p $$(@D)
+	cp $(1)/final.fast.spef $$@.partial
+	mv $$@.partial $$@
+
+$(1)/views/$(FLOW_BLOCK).v: $(1)/final.odb flow/lib/views.tcl
+	$$(call view_session,$$@,$(1),FLOW_VIEW=netlist)
+	mv $$@.partial $$@
+
+$(1)/views/$(FLOW_BLOCK).pg.v: $(1)/final.odb flow/lib/views.tcl
+	$$(call view_session,$$@,$(1),FLOW_VIEW=power_netlist)
+	mv $$@.partial $$@
+
+$(1)/views/$(FLOW_BLOCK).lef: $(1)/final.odb $(1)/views/$(FLOW_BLOCK).v flow/lib/views.tcl scripts/check_abstract.py
+	$$(call view_session,$$@,$(1),FLOW_VIEW=abstract)
+	$(PYTHON_EXE) scripts/check_abstract.py $$@.partial $(1)/views/$(FLOW_BLOCK).v
+	mv $$@.partial $$@
+
+$(1)/views/$(FLOW_BLOCK)_%.lib: $(1)/final.odb $(1)/views/$(FLOW_BLOCK)_%.spef $(view_timing_inputs) $(2)
+	$$(call view_session,$$@,$(1),FLOW_VIEW=liberty FLOW_CORNER=$$* $(3))
+	mv $$@.partial $$@
+
+$(1)/views/$(FLOW_BLOCK).%.sdc: $(1)/final.odb $(1)/views/$(FLOW_BLOCK)_typical.spef $(view_timing_inputs) $(2)
+	$$(call view_session,$$@,$(1),FLOW_VIEW=constraints FLOW_CORNER=typical FLOW_MODE=$$* $(3))
+	mv $$@.partial $$@
+endef
+
+# Read each corner's views back: the netlist with its parasitics and the functional SDC in OpenSTA, then
+# the LEF and the Liberty as a macro in a one-instance wrapper in OpenROAD. The second session reads the
+# first one's mean clock arrival. view_check BUILD,SETTINGS is the recipe.
+view_check = @mkdir -p $(1)/views-check; \
+  for corner in $(view_corners); do \
+    $(2) FLOW_BLOCK=$(FLOW_BLOCK) FLOW_BUILD=$(1) FLOW_CORNER=$$corner NUM_BANKS=$(NUM_BANKS) \
+      sta -no_splash -threads $(VIEW_THREADS) -exit scripts/read_block_views.tcl > $(1)/views-check/block_$$corner.log 2>&1 \
+      || { tail -20 $(1)/views-check/block_$$corner.log; exit 1; }; \
+    $(2) FLOW_BLOCK=$(FLOW_BLOCK) FLOW_BUILD=$(1) FLOW_CORNER=$$corner NUM_BANKS=$(NUM_BANKS) \
+      openroad -no_init -exit -threads $(VIEW_THREADS) scripts/read_macro_views.tcl > $(1)/views-check/macro_$$corner.log 2>&1 \
+      || { tail -20 $(1)/views-check/macro_$$corner.log; exit 1; }; \
+    grep -h "^views:" $(1)/views-check/block_$$corner.log $(1)/views-check/macro_$$corner.log; \
+  done
+
+# the frozen build's views; the ECO's are in eco.mk
 flow_view_dir := $(FLOW_BUILD)/views
-flow_view_files := $(foreach corner,slow typical fast,$(flow_view_dir)/$(FLOW_BLOCK)_$(corner).lib) \
-  $(foreach mode,shift capture,$(flow_view_dir)/$(FLOW_BLOCK).$(mode).sdc)
-views: $(flow_view_files)
+views: $(call view_files,$(FLOW_BUILD))
+$(eval $(call view_rules,$(FLOW_BUILD)))
 
-$(flow_view_dir)/$(FLOW_BLOCK)_%.lib: $(FLOW_BUILD)/final.odb flow/lib/views.tcl $(flow_constraints)
-	@mkdir -p $(flow_view_dir)
-	FLOW_CORNER=$* FLOW_MODE=func $(flow_openroad) flow/lib/views.tcl > $(flow_view_dir)/$*.log 2>&1 || (tail -20 $(flow_view_dir)/$*.log; false)
+.PHONY: views-check views-check-case check-abstract-case
+views-check: $(call view_files,$(FLOW_BUILD)) scripts/read_block_views.tcl scripts/read_macro_views.tcl
+	$(call view_check,$(FLOW_BUILD))
 
-$(flow_view_dir)/$(FLOW_BLOCK).%.sdc: $(FLOW_BUILD)/final.odb flow/lib/views.tcl $(flow_constraints)
-	@mkdir -p $(flow_view_dir)
-	FLOW_CORNER=typical FLOW_MODE=$* $(flow_openroad) flow/lib/views.tcl > $(flow_view_dir)/$*.log 2>&1 || (tail -20 $(flow_view_dir)/$*.log; false)
+# the read-back must stop on views that it cannot read: the abstract case's LEF and a SPEF cut short
+bad_views := $(FLOW_BUILD)/bad_views
+views-check-case: $(call view_files,$(FLOW_BUILD)) scripts/read_block_views.tcl scripts/read_macro_views.tcl tests/cases/bad_abstract.py
+	rm -rf $(bad_views)
+	mkdir -p $(bad_views)/views
+	cp -s $(abspath $(flow_view_dir))/* $(bad_views)/views/
+	rm $(bad_views)/views/$(FLOW_BLOCK).lef $(bad_views)/views/$(FLOW_BLOCK)_typical.spef
+	$(PYTHON_EXE) tests/cases/bad_abstract.py $(flow_view_dir)/$(FLOW_BLOCK).lef $(bad_views)/views/$(FLOW_BLOCK).lef
+	head -c 20000000 $(flow_view_dir)/$(FLOW_BLOCK)_typical.spef > $(bad_views)/views/$(FLOW_BLOCK)_typical.spef
+	! FLOW_BLOCK=$(FLOW_BLOCK) FLOW_BUILD=$(bad_views) FLOW_CORNER=typical NUM_BANKS=$(NUM_BANKS) \
+	  sta -no_splash -threads $(VIEW_THREADS) -exit scripts/read_block_views.tcl > $(bad_views)/block.log 2>&1
+	grep "^Error: .*views: .*syntax error" $(bad_views)/block.log
+	! FLOW_BLOCK=$(FLOW_BLOCK) FLOW_BUILD=$(bad_views) FLOW_CORNER=typical NUM_BANKS=$(NUM_BANKS) \
+	  openroad -no_init -exit -threads $(VIEW_THREADS) scripts/read_macro_views.tcl > $(bad_views)/macro.log 2>&1
+	grep "^Error: .*views: LEF pins without a Liberty port" $(bad_views)/macro.log
+
+# the abstract's check must name each fault that the case plants in a copy of the LEF
+check-abstract-case: $(flow_view_dir)/$(FLOW_BLOCK).lef $(flow_view_dir)/$(FLOW_BLOCK).v scripts/check_abstract.py \
+  tests/cases/bad_abstract.py tests/cases/bad_abstract.expected
+	$(PYTHON_EXE) tests/cases/bad_abstract.py $< $(FLOW_BUILD)/bad_abstract.lef
+	! $(PYTHON_EXE) scripts/check_abstract.py $(FLOW_BUILD)/bad_abstract.lef $(flow_view_dir)/$(FLOW_BLOCK).v \
+	  > $(FLOW_BUILD)/bad_abstract.check 2>&1
+	@for item in $$(cat tests/cases/bad_abstract.expected); do \
+	  grep -q "^FAIL $$item " $(FLOW_BUILD)/bad_abstract.check || { echo "check_abstract missed $$item"; exit 1; }; \
+	done
+	@grep "^FAIL" $(FLOW_BUILD)/bad_abstract.check
 
 # timing of the placed design in each mode, one session each
 $(FLOW_BUILD)/place.%.timing: $(FLOW_BUILD)/place.odb $(flow_constraints) flow/lib/report.tcl
@@ -138,7 +230,7 @@ check-floorplan-case: $(FLOW_BUILD)/place.odb tests/cases/bad_floorplan.tcl test
 
 # scan shift through every chain of the final netlist; the case breaks chain 3 and must fail there
 .PHONY: scan-shift scan-shift-case hold-buffers hold-buffers-case
-scan-shift: $(flow_view_dir)/$(FLOW_BLOCK)_typical.lib
+scan-shift: $(flow_view_dir)/$(FLOW_BLOCK).v
 	scripts/scan_shift.sh $(flow_view_dir)/$(FLOW_BLOCK).v $(FLOW_BUILD)/scan_shift
 
 scan-shift-case: $(FLOW_BUILD)/final.odb tests/cases/bad_chain.tcl
