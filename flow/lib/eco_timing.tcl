@@ -71,7 +71,8 @@ proc read_parasitics {stage} {
 }
 
 # the clock pins of registers, macros and clock gates, with the worst slew at typical in ps, worst first;
-# the tree's own buffers and inverters are left out, as sign-off leaves them out
+# the tree's own buffers and inverters and the antenna diodes on clock nets are left out, as sign-off
+# leaves them out (a diode at 296 ps on a clock leaf once made the ECO upsize a frozen clock buffer)
 proc clock_pin_slews {} {
   set scenes [list [sta::find_scene typical]]
   set slews {}
@@ -80,7 +81,8 @@ proc clock_pin_slews {} {
       continue
     }
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [string match {sg13g2_[bi][un][fv]_*} [[[$iterm getInst] getMaster] getName]]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isInputSignal] || [string match {sg13g2_[bi][un][fv]_*} $master] || $master eq $::antenna_cell} {
         continue
       }
       set pin [sta::find_pin [$iterm getName]]
