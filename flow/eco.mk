@@ -24,7 +24,7 @@ $(eco_kit_files) &: scripts/kit_release.py
 # parasitics extracted with the release's rules in a session of its own.
 eco: $(ECO_BUILD)/final.gds
 
-eco_round_inputs := $(eco_kit_files) flow/lib/eco.tcl flow/lib/eco_timing.tcl flow/lib/timing.tcl \
+eco_round_inputs := $(eco_kit_files) flow/lib/eco.tcl flow/lib/eco_timing.tcl flow/lib/electrical.tcl flow/lib/timing.tcl \
   flow/lib/constraints.tcl $(flow_setup) $(flow_constraints)
 eco_extract_inputs := $(eco_kit_files) flow/lib/eco_extract.tcl flow/lib/eco_timing.tcl flow/lib/timing.tcl \
   flow/lib/constraints.tcl $(flow_setup) $(flow_constraints)

@@ -118,6 +118,44 @@ proc buffer_percent {share} {
   return $percent
 }
 source flow/lib/electrical.tcl
+
+# Drivers of nets within 15% of their capacitance limit take the next drive as well, since no round
+# follows the last one's reroute: in run clean3 that reroute lifted a capture flop's net from under
+# the limit to 311 fF against 300.
+utl::redirectStringBegin
+report_check_types -max_capacitance -max_count 5000 -digits 4
+set near_limit [utl::redirectStringEnd]
+set near_drivers {}
+foreach {line name limit load flag} [regexp -all -inline -line {^(\S+/\S+)\s+(\S+)\s+(\S+)\s+\S+( \(\S+\))?\s*$} $near_limit] {
+  if {![string is double -strict $limit] || $load < 0.85 * $limit} {
+    continue
+  }
+  set slash [string last / $name]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+  if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && [lsearch -exact $near_drivers $inst] < 0} {
+    lappend near_drivers $inst
+  }
+}
+set upsized_near 0
+foreach inst $near_drivers {
+  set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch] || ![regexp {^(.*)_(\d+)$} $master -> stem drive]} {
+    continue
+  }
+  foreach size {2 4 8 16} {
+    set larger [$db findMaster ${stem}_$size]
+    if {$size > $drive && $larger ne "NULL" && [lsearch -exact $banned [$larger getName]] < 0} {
+      $inst swapMaster $larger
+      incr upsized_near
+      break
+    }
+  }
+}
+puts "eco: [llength $near_drivers] drivers within 15% of their capacitance limit, $upsized_near upsized"
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
 repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_gate_cloning -max_buffer_percent [buffer_percent 0.5]
 repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent [buffer_percent 1.0]
