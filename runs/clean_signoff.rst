@@ -51,3 +51,84 @@ The gaps that are left come from the port budgets. The flow loads both corners i
      - -0.028
 
 The typical corner is not in the flow's sessions. Sign-off with the kit's Liberty read hold +0.021 ns there on full6's database.
+
+Run clean1
+----------
+
+The run took a fresh clone of commit ab79df9 with ``build/`` linked to an empty cache folder, and ran ``make -j2 signoff SIGNOFF_FLAGS=--record CORES=6`` with an empty ``HOME``. The flow's OpenROAD sessions run at 8 threads. Synthesis to the final repair round and the GDS ran without a stop in 50 minutes. The run then stopped in the hand-off views: two view sessions that make ran side by side extracted into one SPEF file name, and the slow corner's session read the file while the typical one wrote it (``STA-1670 ... syntax error``). ``make views`` was run alone, and ``make -j2 signoff`` again, which took up every stage as built and went on from the views. The views are now written one file a session (commit bc4eb28), and run ``clean2`` repeats the whole ``make signoff`` on that commit.
+
+Each repair round reads the parasitics of the round before, extracted in a session of its own. The flow's own figures at the start of each round were as follows, both corners in one session.
+
+.. list-table:: The flow's view of each round's start (ns)
+   :header-rows: 1
+
+   * - Database
+     - setup, worst
+     - setup, total
+     - hold, worst
+     - hold, total
+     - repair in the round that follows
+   * - route
+     - -0.596
+     - -4.250
+     - -0.494
+     - -15.943
+     - 85 drivers upsized or buffered, 37 slew and 25 capacitance nets by repair_design, 1,122 hold buffers
+   * - repair1
+     - +0.087
+     - 0
+     - -0.079
+     - -0.087
+     - 4 drivers, 60 hold buffers
+   * - repair2
+     - +0.088
+     - 0
+     - +0.049
+     - 0
+     - 1 driver, 4 hold buffers
+   * - final
+     - +0.083
+     - 0
+     - +0.061
+     - 0
+     -
+
+After the first round the worst hold was an SRAM address pin (``chain.copy_a.memory/A_ADDR[3]``, -0.08 ns at slow), and slew stood over the SRAMs' 0.60 ns limit on five write-data and write-enable pins of ``bank_channel[4]`` and ``bank_channel[0]``, the worst ``A_DIN[56]`` at 0.94 ns. These pins take one write-data register for both halves of a word. The second round left one (``bank_channel[1]`` ``A_DIN[35]``, 0.67 ns) and the third none, and sign-off's electrical check passed, so the misses did not come back at sign-off and the RTL is left as frozen.
+
+Sign-off of clean1 gave SIGNOFF PASS at ``brownsea_cls``, with 28 checks passed. ``lock`` did not apply, since the clone stood where ``signoff`` finds no locked limits beside it. The project's own checks passed: the four-state check (1,397 cycles), scan shift through eight chains of 785 or 786 flops, hold buffers at 5.30% of cell area, and the floorplan check with nothing failed.
+
+The ECO's sign-off failed ``frozen`` and passed the other 28 checks: ``fail clock_tree: 1 changes: clkbuf_6_27_0_clk_regs (was sg13g2_buf_8 ... is sg13g2_buf_16 ...)``. The first ECO round had upsized that clock buffer because the antenna diode ``ANTENNA_390`` on its leaf read 296 ps of slew at typical. Sign-off leaves diodes out of the clock-pin slew, and its worst clock pin was 77 ps, so the upsizing was not needed. The ECO's own clock-pin slew now leaves the diodes out as well (commit 82ba43e). A rerun of the ECO on clean1's frozen database with that commit upsized no clock buffer (worst clock pin 102.8 ps at typical by the ECO's count).
+
+.. list-table:: Misses by class on the way
+   :header-rows: 1
+
+   * - Run
+     - Database
+     - Failed
+     - Worst figure
+   * - ``--only timing`` with the kit's Liberty, commit ab79df9
+     - full6
+     - slack: hold at fast in func (5 endpoints), shift and capture (8 each)
+     - -0.025 ns, ``key0_data[2]`` to ``link[0].ingress.entries[13].word[2]``
+   * - clean1, frozen build
+     - clean1
+     - none (the run stopped once in the views, outside sign-off)
+     -
+   * - clean1, ECO build
+     - clean1 ECO
+     - frozen: clock_tree, 1 change
+     - one clock buffer upsized
+
+Run clean3
+----------
+
+Run ``clean2`` on commit bc4eb28 was stopped by hand in its first repair round, once clean1's ECO failure was known, and judged nothing. Run ``clean3`` is one uninterrupted ``make -j2 signoff SIGNOFF_FLAGS=--record CORES=6`` from a clean clone of commit 82ba43e, in a folder beside the locked limits so that ``lock`` applies, with ``build/`` linked to an empty cache folder and an empty ``HOME``. Its frozen ``final.odb`` and ``final.def`` are byte for byte those of clean1, and its GDS differs only in the header's date.
+
+The frozen build's sign-off gave SIGNOFF PASS with 29 checks passed, and frozen, rebuilt, levels, faults and record not applying. Every own check passed with its bad case: the four-state check, scan shift, hold buffers at 5.30% of cell area, the floorplan check, the abstract check, the read-back of the views at each corner and the clock report. ``signoff run signoff/brownsea_cls.toml --release`` on the same database then passed 30 checks, the record among them.
+
+The ECO's sign-off failed one check and passed 28::
+
+    FAIL  electrical   25 of 28 items passed, 120 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst chain.capture[109]$_DFF_P_/Q 311.2 fF (at most 300)
+
+The ECO's own extraction of its final database shows the same pin, while that of the second round's database showed none over the limit, so the third round's reroute lifted the net over it and no round follows. On the frozen database the net reads 250 fF with the kit's rules. Commit 69c048e makes each ECO round upsize the drivers of nets within 15% of their capacitance limit, clock nets and macros aside, before it repairs and routes.

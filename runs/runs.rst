@@ -140,5 +140,37 @@ Runs
      - not reported
      - 0 (DRC deck clean)
      - 731,440
+   * - clean clone of ab79df9, make signoff, run clean1 (stopped in the views, then resumed; the kit's Liberty at sign-off from here on)
+     - repair, GDS, sign-off
+     - +0.083
+     - 0
+     - +0.056
+     - 343 (allowed)
+     - 0 (DRC deck clean)
+     - 722,519
+   * - ECO on the database of clean1, sign-off failed ``frozen`` (one clock buffer upsized)
+     - ECO, GDS, sign-off
+     - +0.074
+     - 0
+     - +0.060
+     - not reported
+     - 0 (DRC deck clean)
+     - 729,705
+   * - clean clone of 82ba43e, make signoff, run clean3 (uninterrupted; the same frozen database as clean1)
+     - repair, GDS, sign-off, release
+     - +0.083
+     - 0
+     - +0.056
+     - 343 (allowed)
+     - 0 (DRC deck clean)
+     - 722,519
+   * - ECO in run clean3, sign-off failed ``electrical`` (one pin at 311.2 fF against 300)
+     - ECO, GDS, sign-off
+     - +0.086
+     - 0
+     - +0.060
+     - not reported
+     - 0 (DRC deck clean)
+     - 729,510
 
 Setup is at the slow corner in func. Up to placement the clocks are ideal and hold is not timed. From the clock tree on, hold is the worst over the slow and fast corners, and the last row is sign-off's, on extracted parasitics.
