@@ -118,6 +118,14 @@ The ECO's sign-off failed ``frozen`` and passed the other 28 checks: ``fail cloc
      - clean1 ECO
      - frozen: clock_tree, 1 change
      - one clock buffer upsized
+   * - clean3, frozen build, and its ``--release``
+     - clean3
+     - none
+     -
+   * - clean3, ECO build
+     - clean3 ECO
+     - electrical: capacitance at slow in func, shift and capture, 1 pin
+     - 311.2 fF against 300, ``chain.capture[109]$_DFF_P_/Q``
 
 Run clean3
 ----------
@@ -132,3 +140,100 @@ The ECO's sign-off failed one check and passed 28::
             fail capacitance/func/slow_1p08V_125C: 1 pins over; worst chain.capture[109]$_DFF_P_/Q 311.2 fF (at most 300)
 
 The ECO's own extraction of its final database shows the same pin, while that of the second round's database showed none over the limit, so the third round's reroute lifted the net over it and no round follows. On the frozen database the net reads 250 fF with the kit's rules. Commit 69c048e makes each ECO round upsize the drivers of nets within 15% of their capacitance limit, clock nets and macros aside, before it repairs and routes.
+
+Worst paths and the flow beside sign-off
+----------------------------------------
+
+The worst path of each mode at each corner of the frozen build in run ``clean3``, from sign-off's reports, and the flow's own figure on the same database (flow/lib/mode_timing.tcl, both corners in one session, the flow's extraction).
+
+.. list-table:: Frozen build, run clean3 (slack in ns)
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Sign-off
+     - Start and end
+     - Flow
+   * - func, slow, setup
+     - +0.083
+     - ``link[3].ingress.read_pointer[0]$_DFFE_PN0P_`` to ``arbiter.grant_index[43]$_DFF_P_``
+     - +0.083
+   * - func, slow, hold
+     - +0.185
+     - ``desc_data[24]$_DFF_P_`` to ``desc_data[24]``
+     - +0.193
+   * - func, typ, setup
+     - +1.669
+     - ``key3_valid`` to ``link[3].ingress.entries[8].gate.gate``
+     - not timed
+   * - func, typ, hold
+     - +0.112
+     - ``desc_data[24]$_DFF_P_`` to ``desc_data[24]``
+     - not timed
+   * - func, fast, setup
+     - +2.513
+     - ``key3_valid`` to ``link[3].ingress.entries[8].gate.gate``
+     - +2.519
+   * - func, fast, hold
+     - +0.056
+     - ``desc_data[24]$_DFF_P_`` to ``desc_data[24]``
+     - +0.061
+   * - shift, slow, setup
+     - +18.419
+     - ``scan_lockup_5`` to ``registers.write_address[4]$_DFF_P_``
+     - +18.419
+   * - shift, slow, hold
+     - +0.185
+     - ``desc_data[24]$_DFF_P_`` to ``desc_data[24]``
+     - +0.193
+   * - shift, typ, setup
+     - +18.940
+     - ``scan_lockup_5`` to ``registers.write_address[4]$_DFF_P_``
+     - not timed
+   * - shift, typ, hold
+     - +0.112
+     - ``desc_data[24]$_DFF_P_`` to ``desc_data[24]``
+     - not timed
+   * - shift, fast, setup
+     - +19.246
+     - ``scan_lockup_5`` to ``registers.write_address[4]$_DFF_P_``
+     - +19.246
+   * - shift, fast, hold
+     - +0.056
+     - ``desc_data[24]$_DFF_P_`` to ``desc_data[24]``
+     - +0.055
+   * - capture, slow, setup
+     - +18.419
+     - ``scan_lockup_5`` to ``registers.write_address[4]$_DFF_P_``
+     - +18.419
+   * - capture, slow, hold
+     - +0.185
+     - ``desc_data[24]$_DFF_P_`` to ``desc_data[24]``
+     - +0.193
+   * - capture, typ, setup
+     - +18.940
+     - ``scan_lockup_5`` to ``registers.write_address[4]$_DFF_P_``
+     - not timed
+   * - capture, typ, hold
+     - +0.112
+     - ``desc_data[24]$_DFF_P_`` to ``desc_data[24]``
+     - not timed
+   * - capture, fast, setup
+     - +19.246
+     - ``scan_lockup_5`` to ``registers.write_address[4]$_DFF_P_``
+     - +19.246
+   * - capture, fast, hold
+     - +0.056
+     - ``desc_data[24]$_DFF_P_`` to ``desc_data[24]``
+     - +0.055
+
+The flow reads the input and output hold paths at fast up to 5 ps better than sign-off and the slow hold 8 ps better, by the one reference pin of its two-corner session described above. Its hold margin of 0.06 ns covers that.
+
+Repeat of the repair rounds
+---------------------------
+
+Run ``repeat1`` copied clean1's ``route.odb`` into a second build folder and ran ``make repair`` there at the same 8 threads, extraction included. Its ``final.odb``, ``final.def`` and the databases of both earlier rounds are byte for byte those of clean1, and its SPEF files differ only in their date line. Run clean3 built the same ``final.odb`` again from synthesis. The flow therefore repeats exactly at a fixed thread count, and nothing was found that differs.
+
+Not run
+-------
+
+Density rules were not run in DRC. The typical corner is not in the flow's own sessions. The ECO's sign-off with commit 69c048e had not ended when this record was written, and neither had the whole ``make signoff`` from a clean clone of that commit (run ``clean4``).
