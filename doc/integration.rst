@@ -3,7 +3,9 @@ Brownsea-CLS integration notes
 
 Brownsea-CLS is delivered as a hard block for flat placement in the line-card chip. Its outline is 2388.96 x 1592.64 um, and every coordinate below is in um from the south-west corner of that outline, in the block's own orientation. This document states what the chip must provide at the block's boundary and what it may assume about the block.
 
-Two builds are handed over. The frozen build is the routed database that sign-off run ``full6`` signed off. The ECO build is that database after the late kit release, signed off in run ``eco2``. The chip is made with the late release, so chip integration takes the ECO build, and the frozen build's views and records are kept beside it for reference.
+Two builds are handed over, both from sign-off run ``clean3``, one ``make signoff`` from a clean clone of commit 82ba43e. The frozen build is the routed database that this run built and signed off. The ECO build is the late release ECO that the same run made on that frozen database. The chip is made with the late release, so chip integration takes the ECO build, and the frozen build's views and records are kept beside it for reference. The frozen build passed sign-off in run ``clean3``. The ECO build failed one check there, the capacitance limit on one pin (see Late kit release).
+
+Sign-off of the frozen build now reads the kit's own Liberty (revision 0.1.4) for the standard cells, where the earlier run ``full6`` took an older copy (run record "Clean sign-off run").
 
 Hand-off views
 --------------
@@ -33,7 +35,7 @@ The sign-off records of both builds are ``runs/signoff.csv``, the run table and 
 Outline and pins
 ----------------
 
-The signal pins stand on the west, east and south edges, and the north edge has none. Each pin is a rectangle at the die edge, 0.72 um deep and 0.20 um wide. The positions below were read from the final database of sign-off run ``full6``, and the ECO database of run ``eco2`` holds exactly the same pins.
+The signal pins stand on the west, east and south edges, and the north edge has none. Each pin is a rectangle at the die edge, 0.72 um deep and 0.20 um wide. The positions below were read from the LEF abstract written from the frozen database of run ``clean3``. The abstract of the ECO database of run ``clean3`` is the same file, and the ECO's sign-off found no change to the frozen build's pins or pin order.
 
 .. list-table::
    :header-rows: 1
@@ -163,13 +165,13 @@ In the test modes both clock ports carry the test clock, and the constraints tak
 Clock tree figures
 ~~~~~~~~~~~~~~~~~~
 
-The tables below were measured by ``scripts/clock_report.tcl`` on the frozen database of sign-off run ``full6`` and the ECO database of run ``eco2``, with ``make clock-report`` and ``make eco-clock-report``. Each corner was timed in a session of its own with the functional constraints and the flow's extraction of that corner, read before the constraints. The frozen build was timed with the kit's Liberty and extraction rules, and the ECO build with the late release's.
+The table below was measured by ``scripts/clock_report.tcl`` on the frozen database of run ``clean3``, with ``make clock-report`` as part of that run's ``make signoff``. Each corner was timed in a session of its own with the functional constraints and the flow's extraction of that corner, read before the constraints. The frozen build was timed with the kit's Liberty and extraction rules. ``make eco-clock-report``, which times the ECO build with the late release's, was not run in ``clean3``, because ``make signoff`` runs it after the ECO's sign-off and that sign-off failed. This section therefore gives no clock figures of the ECO database of run ``clean3``.
 
 Insertion delay runs from the rising edge at the clock port to the rising edge at a sink's clock pin. It leaves out the source latency, so the 0 to 0.5 ns window of ``axi_clk`` comes on top of its figures. Early figures are from the minimum analysis and late ones from the maximum analysis, with the constraints' on-chip variation derates of 0.95 and 1.05 on cells and nets. The sinks are the clock pins of the flip-flops and the scan lockup latch, of the clock gates, and of the SRAMs. Every SRAM is clocked by ``clk``. A clock gate's clock pin stands one branch above the flip-flops that it clocks, so it arrives earlier than they do. Skew is the latest sink of a clock less its earliest, over all its sinks, clock gates included. The offset at the crossing registers is the capturing register's insertion delay less the launching register's, over every pair of registers that a path joins from one clock to the other (scan data and scan enable pins left out), with both figures early or both late. A positive offset means that the capturing clock arrives later.
 
 The 6,295 register and SRAM clock pins found by the script are the 6,295 clock pins that sign-off counts in the functional mode.
 
-.. list-table:: Frozen build, database of sign-off run ``full6`` (ns)
+.. list-table:: Frozen build, the frozen database of run ``clean3`` (ns)
    :header-rows: 1
 
    * - Figure
@@ -179,125 +181,61 @@ The 6,295 register and SRAM clock pins found by the script are the 6,295 clock p
      - Fast, late
      - Latest sink or widest pair, slow, late
    * - ``clk`` insertion, 5,814 flip-flops and latches
-     - 1.755 to 2.584
-     - 1.994 to 2.896
-     - 0.753 to 1.141
-     - 0.864 to 1.288
-     - ``chain.copy_b.write_data[55]$_SDFFCE_PP0P_/CLK``
+     - 1.792 to 2.768
+     - 2.036 to 3.101
+     - 0.775 to 1.246
+     - 0.892 to 1.407
+     - ``result.capture[83]$_DFF_P_/CLK``
    * - ``clk`` insertion, 96 clock gates
-     - 1.017 to 1.871
-     - 1.150 to 2.101
-     - 0.451 to 0.781
-     - 0.513 to 0.886
+     - 1.049 to 1.889
+     - 1.185 to 2.121
+     - 0.472 to 0.794
+     - 0.540 to 0.900
      - ``bank_channel[2].bank.key_gate.gate/CLK``
    * - ``clk`` insertion, 9 SRAMs
-     - 2.065 to 2.485
-     - 2.321 to 2.786
-     - 0.864 to 1.103
-     - 0.979 to 1.248
-     - ``bank_channel[1].bank.ram.memory/A_CLK``
+     - 2.064 to 2.513
+     - 2.319 to 2.818
+     - 0.868 to 1.093
+     - 0.984 to 1.238
+     - ``result.ram_0.memory/A_CLK``
    * - ``clk`` skew
-     - 1.567
-     - 1.746
-     - 0.690
-     - 0.775
+     - 1.720
+     - 1.915
+     - 0.774
+     - 0.867
      -
    * - ``axi_clk`` insertion, 472 flip-flops
-     - 2.153 to 2.301
-     - 2.429 to 2.595
-     - 0.899 to 0.969
-     - 1.020 to 1.100
-     - ``registers.flow_register.byte_lane[1].lane_value[9]$_DFF_PN0_/CLK``
+     - 2.145 to 2.289
+     - 2.423 to 2.582
+     - 0.897 to 0.964
+     - 1.019 to 1.096
+     - ``registers.flow_register.byte_lane[1].lane_value[8]$_DFF_PN0_/CLK``
    * - ``axi_clk`` insertion, 16 clock gates
-     - 1.584 to 1.871
-     - 1.774 to 2.097
-     - 0.659 to 0.785
-     - 0.740 to 0.885
+     - 1.571 to 1.858
+     - 1.761 to 2.083
+     - 0.656 to 0.781
+     - 0.739 to 0.881
      - ``registers.flow_register.byte_lane[1].gate.gate/CLK``
    * - ``axi_clk`` skew
      - 0.718
      - 0.821
-     - 0.310
-     - 0.359
+     - 0.309
+     - 0.357
      -
    * - Offset, ``clk`` to ``axi_clk``, 277 pairs of 159 and 57 registers
-     - 0.154 to 0.272
-     - 0.185 to 0.296
-     - 0.056 to 0.117
-     - 0.066 to 0.125
+     - 0.129 to 0.239
+     - 0.158 to 0.260
+     - 0.046 to 0.102
+     - 0.056 to 0.108
      - ``engine.state[6]$_DFF_PN0_`` to ``s_axi_bresp[1]$_DFFE_PN0P_``
    * - Offset, ``axi_clk`` to ``clk``, 614 pairs of 266 and 76 registers
-     - -0.445 to -0.168
-     - -0.495 to -0.205
-     - -0.183 to -0.072
-     - -0.202 to -0.088
+     - -0.419 to -0.142
+     - -0.466 to -0.176
+     - -0.167 to -0.057
+     - -0.185 to -0.072
      - ``registers.entry[2].result[2]$_DFF_P_`` to ``engine.engine_write[2]$_DFF_P_``
 
-.. list-table:: ECO build, database of sign-off run ``eco2`` (ns)
-   :header-rows: 1
-
-   * - Figure
-     - Slow, early
-     - Slow, late
-     - Fast, early
-     - Fast, late
-     - Latest sink or widest pair, slow, late
-   * - ``clk`` insertion, 5,814 flip-flops and latches
-     - 1.806 to 2.689
-     - 2.050 to 3.012
-     - 0.768 to 1.187
-     - 0.884 to 1.340
-     - ``chain.copy_b.write_data[55]$_SDFFCE_PP0P_/CLK``
-   * - ``clk`` insertion, 96 clock gates
-     - 1.052 to 1.923
-     - 1.189 to 2.159
-     - 0.462 to 0.801
-     - 0.529 to 0.908
-     - ``bank_channel[2].bank.key_gate.gate/CLK``
-   * - ``clk`` insertion, 9 SRAMs
-     - 2.117 to 2.557
-     - 2.379 to 2.866
-     - 0.883 to 1.133
-     - 1.000 to 1.282
-     - ``bank_channel[1].bank.ram.memory/A_CLK``
-   * - ``clk`` skew
-     - 1.637
-     - 1.824
-     - 0.725
-     - 0.811
-     -
-   * - ``axi_clk`` insertion, 472 flip-flops
-     - 2.177 to 2.327
-     - 2.461 to 2.620
-     - 0.908 to 0.976
-     - 1.031 to 1.109
-     - ``registers.flow_register.byte_lane[1].lane_value[8]$_DFF_PN0_/CLK``
-   * - ``axi_clk`` insertion, 16 clock gates
-     - 1.603 to 1.892
-     - 1.795 to 2.121
-     - 0.665 to 0.792
-     - 0.748 to 0.893
-     - ``registers.flow_register.byte_lane[1].gate.gate/CLK``
-   * - ``axi_clk`` skew
-     - 0.724
-     - 0.825
-     - 0.312
-     - 0.361
-     -
-   * - Offset, ``clk`` to ``axi_clk``, 277 pairs of 159 and 57 registers
-     - 0.144 to 0.265
-     - 0.172 to 0.288
-     - 0.051 to 0.113
-     - 0.061 to 0.120
-     - ``engine.state[6]$_DFF_PN0_`` to ``s_axi_bresp[1]$_DFFE_PN0P_``
-   * - Offset, ``axi_clk`` to ``clk``, 614 pairs of 266 and 76 registers
-     - -0.428 to -0.144
-     - -0.475 to -0.178
-     - -0.175 to -0.063
-     - -0.194 to -0.079
-     - ``registers.entry[2].result[2]$_DFF_P_`` to ``engine.engine_write[2]$_DFF_P_``
-
-At the crossing registers the ``axi_clk`` tree arrives later than the ``clk`` tree in every pair, by 0.14 to 0.48 ns at slow and 0.05 to 0.19 ns at fast in the ECO build. The window at the ports adds up to 0.5 ns to that. The typical corner was not measured by the script.
+At the crossing registers the ``axi_clk`` tree arrives later than the ``clk`` tree in every pair, by 0.129 to 0.466 ns at slow and 0.046 to 0.185 ns at fast in the frozen build. The window at the ports adds up to 0.5 ns to that. The typical corner was not measured by the script.
 
 Port timing
 -----------
@@ -351,39 +289,39 @@ Port timing
      - 0 and 10 ns
      - 0 and 10 ns
 
-Delays count from the mean clock arrival at the block's registers in each mode and corner, not from the clock port. Referred to the clock port, every input and output delay therefore moves later by that arrival. For example, a key input with its 4.2 ns delay may arrive up to 6.397 ns after the edge at the ``clk`` port at the slow corner of run ``full6``. Sign-off measured the mean arrivals below, and in the functional mode the figure of ``axi_clk`` includes half of the 0.5 ns window.
+Delays count from the mean clock arrival at the block's registers in each mode and corner, not from the clock port. Referred to the clock port, every input and output delay therefore moves later by that arrival. For example, a key input with its 4.2 ns delay may arrive up to 6.412 ns after the edge at the ``clk`` port at the slow corner of the frozen build. Sign-off of run ``clean3`` measured the mean arrivals below, and in the functional mode the figure of ``axi_clk`` includes half of the 0.5 ns window.
 
-.. list-table:: Mean clock arrival at the registers (ns)
+.. list-table:: Mean clock arrival at the registers in run ``clean3`` (ns)
    :header-rows: 1
 
    * - Clock and mode
-     - ``full6`` slow
-     - ``full6`` typical
-     - ``full6`` fast
-     - ``eco2`` slow
-     - ``eco2`` typical
-     - ``eco2`` fast
+     - Frozen, slow
+     - Frozen, typical
+     - Frozen, fast
+     - ECO, slow
+     - ECO, typical
+     - ECO, fast
    * - ``clk``, every mode
-     - 2.197
-     - 1.389
-     - 0.939
-     - 2.249
-     - 1.419
-     - 0.957
+     - 2.212
+     - 1.400
+     - 0.950
+     - 2.268
+     - 1.433
+     - 0.970
    * - ``axi_clk``, ``func``
-     - 2.630
-     - 1.739
-     - 1.252
-     - 2.657
-     - 1.754
-     - 1.260
+     - 2.616
+     - 1.731
+     - 1.246
+     - 2.644
+     - 1.746
+     - 1.255
    * - ``axi_clk``, ``shift`` and ``capture``
-     - 2.380
-     - 1.489
-     - 1.002
-     - 2.407
-     - 1.504
-     - 1.010
+     - 2.366
+     - 1.481
+     - 0.996
+     - 2.394
+     - 1.496
+     - 1.005
 
 In the functional mode ``rst_n`` and ``axi_rst_n`` are asynchronous. The block bounds the paths from ``rst_n`` to 8.333 ns and those from ``axi_rst_n`` to 16.666 ns, one period of each reset's own clock, and checks no hold on them. ``scan_in`` and ``scan_out`` carry no functional timing, and ``scan_en`` and ``scan_mode`` are held constant in every mode (see Test). The constraints take the block's inputs as driven by ``sg13g2_buf_4`` cells and its clock ports by ``sg13g2_buf_8`` cells, and each output as loaded by 15 fF.
 
@@ -415,43 +353,51 @@ Test
      - 0
      - Both clock ports carry the 25 MHz test clock.
 
-The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 785 or 786 flip-flops each in the frozen build (run ``full6``). Chain 5 carries every ``axi_clk`` flip-flop at its end, behind one lockup latch that passes it from ``clk`` to ``axi_clk``. In the test modes both resets act directly, bypassing their synchronisers. The tester's input and output timing is 10 ns against the 40 ns test period, from the mean clock arrival as above. ``scripts/scan_shift.sh`` shifted through all eight chains of the final netlist of each build and passed.
+The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 785 or 786 flip-flops each in the frozen build of run ``clean3``. Chain 5 carries every ``axi_clk`` flip-flop at its end, behind one lockup latch that passes it from ``clk`` to ``axi_clk``. In the test modes both resets act directly, bypassing their synchronisers. The tester's input and output timing is 10 ns against the 40 ns test period, from the mean clock arrival as above. In run ``clean3``, ``scripts/scan_shift.sh`` shifted through all eight chains of the frozen build's hand-off netlist and passed. The ECO build's chains were not simulated in that run, since ``make signoff`` shifts only the frozen build's chains.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, ``VDD`` and ``VSS``. They run north-south, 4.0 um wide, with the two nets alternating every 15.12 um, so that each net repeats every 30.24 um. The first strap is ``VSS`` at x 17.64 and the last is ``VSS`` at x 2376.36. Each strap runs from y 10.71 (``VSS``) or 11.12 (``VDD``) to y 1580.26, except the 13 straps east of x 2188.96, which stop at y 1391.00 below the keep-out. The block draws no shape on TopMetal2, which belongs to the chip.
+The block's supply pins are its TopMetal1 straps, ``VDD`` and ``VSS``. They run north-south, 4.0 um wide, with the two nets alternating every 15.12 um, so that each net repeats every 30.24 um. The first strap is ``VSS`` at x 17.64 and the last is ``VSS`` at x 2376.36. Each strap runs from y 10.71 (``VSS``) or 11.12 (``VDD``) to y 1580.26 (eleven ``VDD`` straps to y 1580.67), except the 13 straps east of x 2188.96, which stop at y 1391.00 below the keep-out. The block draws no shape on TopMetal2, which belongs to the chip.
 
 The chip's TopMetal2 straps are expected to run east-west across the block with the straps of each net at most 100 um apart, and to join every TopMetal1 strap of their net where they cross it. The TopMetal2 straps are the chip's own, so the kit's rule TM2.bR applies to them over the block too. It asks for 5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for over 50 um.
 
-The static IR-drop limit of 3% per rail is shared between the block and the chip, since their drops add. The block's grid is sized for half of it, so the chip's own drop above the TopMetal1 pins may take the other 1.5%. Sign-off judged the block with ideal supplies at the points where TopMetal2 straps at a 100 um pitch (at y 50, 150 and so on up to 1550) cross the TopMetal1 straps, 1,236 points on each net. The committed list of points holds none on the easternmost ``VSS`` strap at x 2376.36, which both databases hold, so in both runs that strap was fed only through the grid below it.
+The static IR-drop limit of 3% per rail is shared between the block and the chip, since their drops add. The block's grid is sized for half of it, so the chip's own drop above the TopMetal1 pins may take the other 1.5%. Sign-off judged the block with ideal supplies at the points where TopMetal2 straps at a 100 um pitch (at y 50, 150 and so on up to 1550) cross the TopMetal1 straps, 1,236 points on each net. The committed list of points holds none on the easternmost ``VSS`` strap at x 2376.36, which both databases hold, so in both sign-off runs of ``clean3`` that strap was fed only through the grid below it.
 
 .. list-table:: Static IR drop
    :header-rows: 1
 
    * - Rail
-     - Frozen build, run ``full6``
-     - ECO build, run ``eco2``
+     - Frozen build, run ``clean3``
+     - ECO build, run ``clean3``
    * - ``VDD``
-     - 2.12 mV, 0.177%
-     - 2.22 mV, 0.185%
+     - 1.94 mV, 0.161%
+     - 1.98 mV, 0.165%
    * - ``VSS``
-     - 2.22 mV, 0.185%
-     - 2.35 mV, 0.196%
+     - 1.98 mV, 0.165%
+     - 2.05 mV, 0.171%
 
-Sign-off computes the drop at the typical corner with the power of the workload run, which was 55.4 mW in run ``full6`` and 56.4 mW in run ``eco2``. Both builds stay well inside the block's 1.5% share.
+Sign-off computes the drop at the typical corner with the power of the workload run, which was 55.5 mW for the frozen build and 56.2 mW for the ECO build in run ``clean3``. Both builds stay well inside the block's 1.5% share.
 
 Keep-out
 --------
 
-The chip's process monitor, its ring oscillators and sense wiring, stands in a 200 x 200 um area at the block's north-east corner, x 2188.96 to 2388.96 and y 1392.64 to 1592.64. The block has no cells there and no shapes on Metal1 to Metal5 or TopMetal1. Its database holds a placement blockage and routing obstructions on those six layers over the area, and its TopMetal1 straps stop 1.64 um short of it. The chip may route its monitor wiring over that area on any of those layers. The LEF abstract written from the frozen database of run ``full6`` covers the whole outline with obstructions on Metal1 to TopMetal1, the keep-out included, so a router that takes the abstract as it is keeps out of the area. The obstructions must be cut back there before the monitor wiring is routed against the abstract.
+The chip's process monitor, its ring oscillators and sense wiring, stands in a 200 x 200 um area at the block's north-east corner, x 2188.96 to 2388.96 and y 1392.64 to 1592.64. The block has no cells there and no shapes on Metal1 to Metal5 or TopMetal1. Its database holds a placement blockage and routing obstructions on those six layers over the area, and its TopMetal1 straps stop 1.64 um short of it. The chip may route its monitor wiring over that area on any of those layers. The LEF abstract written from the frozen database of run ``clean3`` covers the whole outline with obstructions on Metal1 to TopMetal1, the keep-out included, so a router that takes the abstract as it is keeps out of the area. The obstructions must be cut back there before the monitor wiring is routed against the abstract.
 
 Density fill and checks
 -----------------------
 
-The block carries filler cells in its rows but no metal or via fill. Its DRC ran 862 rules of the kit's deck without the density rules, in run ``full6`` and in run ``eco2``, and the SRAMs were taken as black boxes. Density fill over the block's area is therefore left to the chip, whose fill and density check run on the merged GDS. The block's LVS and antenna checks passed in both runs.
+The block carries filler cells in its rows but no metal or via fill. Its DRC ran 862 rules of the kit's deck without the density rules, on both builds in run ``clean3``, and the SRAMs were taken as black boxes. Density fill over the block's area is therefore left to the chip, whose fill and density check run on the merged GDS. The block's LVS and antenna checks passed on both builds.
 
 Late kit release
 ----------------
 
-The kit's late release bans the delay cells and the drive-1 buffer and inverter, and raises the capacitance per unit length of Metal2 to Metal5 by 10%. It was applied as an ECO on the frozen routed database of run ``full6``, with the frozen RTL, scripts and database left as they are (run record "Late kit release ECO"). Sign-off run ``eco2`` on commit bd2ba91 gave SIGNOFF PASS under the release's views against the same limits, with setup +0.266 ns, hold +0.058 ns, no banned instance, 2.31% of the standard cells moved or added against the 5% allowed, and clean DRC and LVS. The macros, pins, outline and grid are those of the frozen build. Neither build has been rebuilt from a clean checkout through ``make signoff``, so every figure in this document rests on the databases of runs ``full6`` and ``eco2``.
+The kit's late release bans the delay cells and the drive-1 buffer and inverter, and raises the capacitance per unit length of Metal2 to Metal5 by 10%. It is applied as an ECO on the frozen routed database, with the frozen RTL, scripts and database left as they are (run record "Late kit release ECO"). In run ``clean3``, ``make signoff`` made the ECO on the frozen database of the same run and signed it off under the release's views against the same limits. Setup was +0.086 ns and hold +0.060 ns, no banned instance was left, 2.03% of the standard cells were moved or added against the 5% allowed, and DRC, LVS and antenna were clean. The frozen check found no change to the ports, logic, clock tree, pins, pin order or outline. The macros, pins, outline and grid are those of the frozen build.
+
+The ECO's sign-off gave SIGNOFF FAIL on a single check. The electrical check found one pin over the 300 fF capacitance limit at the slow corner in every mode:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst chain.capture[109]$_DFF_P_/Q 311.2 fF (at most 300)
+
+The same pin loads 280 fF at typical and 248.8 fF at fast, within the limit. The run record "Clean sign-off run" gives the cause and the change to the ECO script that follows it. ``make signoff`` stops the ECO's part at that failure, so run ``clean3`` did not read back the ECO's views, measure its clock tree, or run its hold-buffer and floorplan checks.

@@ -134,7 +134,7 @@ Run ``clean2`` on commit bc4eb28 was stopped by hand in its first repair round, 
 
 The frozen build's sign-off gave SIGNOFF PASS with 29 checks passed, and frozen, rebuilt, levels, faults and record not applying. Every own check passed with its bad case: the four-state check, scan shift, hold buffers at 5.30% of cell area, the floorplan check, the abstract check, the read-back of the views at each corner and the clock report. ``signoff run signoff/brownsea_cls.toml --release`` on the same database then passed 30 checks, the record among them.
 
-The ECO's sign-off failed one check and passed 28::
+The ECO's sign-off failed one check and passed 29::
 
     FAIL  electrical   25 of 28 items passed, 120 s
             fail capacitance/func/slow_1p08V_125C: 1 pins over; worst chain.capture[109]$_DFF_P_/Q 311.2 fF (at most 300)

@@ -1,9 +1,9 @@
 Hand-off views
 ==============
 
-The block is handed to chip integration as the same set of views from two builds, the frozen build and the late-release ECO build. ``make views`` writes the frozen build's views into ``build/brownsea_cls/views``, ``make eco-views`` the ECO build's into ``build/brownsea_cls_eco/views``, and ``make handoff`` both. Each view is a file target, written by a session of its own into a ``.partial`` file that is renamed when the session ends. ``make views-check`` and ``make eco-views-check`` read every corner's views back.
+The block is handed to chip integration as the same set of views from two builds, the frozen build and the late-release ECO build. ``make views`` writes the frozen build's views into ``build/brownsea_cls/views``, ``make eco-views`` the ECO build's into ``build/brownsea_cls_eco/views``, and ``make handoff`` both. Each view is a file target, written by a session of its own into a ``.partial`` file that is renamed when the session ends. ``make views-check`` and ``make eco-views-check`` read every corner's views back. These targets are part of ``make signoff``. After the frozen build's sign-off, ``frozen-signoff`` runs ``views-check``, ``views-check-case``, ``check-abstract-case``, ``clock-report`` and ``clock-report-case``, and after the ECO's sign-off, ``eco-signoff`` runs ``eco-views-check`` and ``eco-clock-report``.
 
-The figures below were measured on the frozen database that sign-off run ``full6`` judged and on the ECO database that run ``eco2`` judged, as found in ``build/brownsea_cls`` and ``build/brownsea_cls_eco`` (``build/`` being ``/var/cache/brownsea_cls/build``). Their ``final.odb``, ``final.def``, ``final.gds`` and, for the frozen build, ``final*.spef`` were copied into ``build/views-dev/brownsea_cls`` and ``build/views-dev/brownsea_cls_eco``, and make ran on the copies. The figures will change when the views are written from a clean build, and the commands at the end of this record write and read them again.
+The figures below come from sign-off run ``clean3``, one ``make -j2 signoff SIGNOFF_FLAGS=--record CORES=6`` from a clean clone of commit 82ba43e with an empty ``build/``. The frozen build is the frozen database of run ``clean3``, and the ECO build is the ECO database of run ``clean3``, which the same run made on that frozen database. Both view sets were written by that run. The frozen build's sign-off passed, and its views were read back. The ECO's sign-off failed on the capacitance of one pin at slow (``chain.capture[109]$_DFF_P_/Q``, 311.2 fF against 300 fF), and make stopped the ECO's part there, so ``eco-views-check`` and ``eco-clock-report`` were not run and the ECO's views were not read back.
 
 Views
 -----
@@ -18,8 +18,8 @@ Views
      - Written by
    * - GDS
      - ``brownsea_cls.gds``
-     - 52,096,740
-     - 52,239,390
+     - 52,150,378
+     - 52,221,332
      - a copy of the build's ``final.gds``
    * - LEF abstract
      - ``brownsea_cls.lef``
@@ -28,61 +28,61 @@ Views
      - ``write_abstract_lef -bloat_occupied_layers``, then ``scripts/check_abstract.py``
    * - Netlist
      - ``brownsea_cls.v``
-     - 9,469,947
-     - 9,449,514
+     - 9,460,991
+     - 9,434,763
      - ``write_verilog``
    * - Power-connected netlist
      - ``brownsea_cls.pg.v``
-     - 13,578,000
-     - 13,539,543
+     - 13,565,492
+     - 13,519,380
      - ``write_verilog -include_pwr_gnd``
    * - Liberty, slow
      - ``brownsea_cls_slow.lib``
      - 254,024
-     - 254,024
+     - 254,025
      - ``write_timing_model``, one session a corner
    * - Liberty, typical
      - ``brownsea_cls_typical.lib``
-     - 254,030
-     - 254,033
+     - 254,023
+     - 254,026
      - ``write_timing_model``
    * - Liberty, fast
      - ``brownsea_cls_fast.lib``
-     - 254,034
-     - 254,032
+     - 254,031
+     - 254,023
      - ``write_timing_model``
    * - SPEF, slow
      - ``brownsea_cls_slow.spef``
-     - 37,614,404
-     - 37,798,204
+     - 37,701,016
+     - 37,819,775
      - a copy of ``final.slow.spef``
    * - SPEF, typical
      - ``brownsea_cls_typical.spef``
-     - 37,614,401
-     - 37,798,201
+     - 37,701,013
+     - 37,819,772
      - a copy of ``final.spef``
    * - SPEF, fast
      - ``brownsea_cls_fast.spef``
-     - 37,614,404
-     - 37,798,204
+     - 37,701,016
+     - 37,819,775
      - a copy of ``final.fast.spef``
    * - SDC, ``func``
      - ``brownsea_cls.func.sdc``
-     - 253,932
-     - 250,540
+     - 253,464
+     - 241,860
      - ``write_sdc`` at typical
    * - SDC, ``shift``
      - ``brownsea_cls.shift.sdc``
-     - 258,394
-     - 254,970
+     - 257,888
+     - 245,570
      - ``write_sdc`` at typical
    * - SDC, ``capture``
      - ``brownsea_cls.capture.sdc``
-     - 258,394
-     - 254,970
+     - 257,888
+     - 245,570
      - ``write_sdc`` at typical
 
-flow/lib/views.tcl writes every view but the copies. The frozen build's timing views read the kit's Liberty as flow/brownsea_cls/setup.tcl lists it. The ECO build's read the late release's Liberty from ``build/kit_release``, take its Metal2 to Metal5 capacitance into the database's technology as flow/lib/eco_timing.tcl does, and would read the banned cells' Liberty only if the database held such a cell, which the ECO's does not. The parasitics are those of the sign-off extraction, with the kit's OpenRCX rules (the release's for the ECO), the per-cut via resistance and the capacitance scaled by 1.12 at slow and 0.88 at fast. The frozen build's come from flow/lib/extract.tcl and the ECO build's from flow/lib/eco_extract.tcl (``make eco-timing``). Apart from their date line, all six files equal those that sign-off extracted in runs ``full6`` and ``eco2``. Typical takes the unscaled extraction. The Liberty sessions read the SDC without the clock ports' driving cell, and each SDC is written by a session of its own from the committed constraints. The two LEF files are identical, as the ECO keeps the frozen pins, outline and grid.
+flow/lib/views.tcl writes every view but the copies. The frozen build's timing views read the kit's Liberty as flow/brownsea_cls/setup.tcl lists it. The ECO build's read the late release's Liberty from ``build/kit_release``, take its Metal2 to Metal5 capacitance into the database's technology as flow/lib/eco_timing.tcl does, and would read the banned cells' Liberty only if the database held such a cell, which the ECO's does not. The parasitics are those of the sign-off extraction, with the kit's OpenRCX rules (the release's for the ECO), the per-cut via resistance and the capacitance scaled by 1.12 at slow and 0.88 at fast. The frozen build's come from flow/lib/extract.tcl and the ECO build's from flow/lib/eco_extract.tcl (``make eco-timing``). Apart from their date line, all six files equal those that sign-off extracted on each build in run ``clean3``. Typical takes the unscaled extraction. The Liberty sessions read the SDC without the clock ports' driving cell, and each SDC is written by a session of its own from the committed constraints. The two LEF files are identical, as the ECO keeps the frozen pins, outline and grid, and they are also identical to the abstract written earlier from the database of run ``full6``.
 
 Fixes to the earlier views
 --------------------------
@@ -91,7 +91,7 @@ The earlier flow/lib/views.tcl set ``set_drive 0`` on ``clk`` and ``axi_clk`` so
 
 The earlier script read the parasitics only once, ahead of the SDC. The SDC measures the registers' mean clock arrival as it is read, and the timer then keeps each net's reduced model from before the SDC's loads and drivers. Reading the SPEF again after the SDC, as sign-off does, shortened the clock-to-output arcs by 24 to 27 ps at typical and left the input constraints as they were. The earlier script also extracted afresh in every session with ``$FLOW_HOME``'s rules, which are the same file as the kit's, and gave the slow and fast models the unscaled parasitics. Its functional SDC was written in the typical Liberty session and so carried the ``set_drive 0`` lines beside the driving cells. Its LEF, netlist, SPEF and functional SDC were side products of that session, which make could not rebuild alone.
 
-.. list-table:: Frozen build, typical Liberty, at the smallest load index
+.. list-table:: Frozen build of run ``full6``, typical Liberty, at the smallest load index
    :header-rows: 1
 
    * - Arc
@@ -113,18 +113,18 @@ The earlier script read the parasitics only once, ahead of the SDC. The SDC meas
      - 1.776
      - 1.716
 
-The earlier typical model is the one in ``build/brownsea_cls/views``, written from the same database with the same parasitics.
+Both columns were measured on the frozen database of run ``full6``, the earlier model written by the earlier script from the same database with the same parasitics. Run ``clean3`` ran only the present script, so this comparison was not repeated on its databases.
 
 LEF abstract
 ------------
 
-``write_abstract_lef -bloat_occupied_layers`` writes one obstruction rectangle over the whole outline on every layer that holds a shape, Metal1 to TopMetal1, and no shape on TopMetal2. The pins keep their own shapes, and the obstructions cover the keep-out at the north-east corner too. The LEF needs no further processing. In the read-back, OpenROAD's ``pin_access`` found access points for all 364 pins of the placed abstract (1,448 planar points) through the obstructions. In a trial outside the scripts, a ``pdngen`` macro grid with TopMetal2 straps at a 100 um pitch and only ``add_pdn_connect`` between TopMetal1 and TopMetal2 placed 2,486 vias on the abstract's supply pins.
+``write_abstract_lef -bloat_occupied_layers`` writes one obstruction rectangle over the whole outline on every layer that holds a shape, Metal1 to TopMetal1, and no shape on TopMetal2. The pins keep their own shapes, and the obstructions cover the keep-out at the north-east corner too. The LEF needs no further processing. In the frozen build's read-back, OpenROAD's ``pin_access`` found access points for all 364 pins of the placed abstract (1,448 planar points) through the obstructions. In a trial outside the scripts, a ``pdngen`` macro grid with TopMetal2 straps at a 100 um pitch and only ``add_pdn_connect`` between TopMetal1 and TopMetal2 placed 2,486 vias on the supply pins of the abstract of run ``full6``, the same file as that of run ``clean3``. The trial was not repeated in ``clean3``.
 
 scripts/check_abstract.py reads the LEF statement by statement and stops on any statement that it does not know. It checks each port of the netlist against the pins, each signal pin against its edge and that edge's layer (Metal3 on the west and east edges, Metal2 on the south and north), the pin sides of the integration notes, the ``VDD`` and ``VSS`` pins on TopMetal1 alone, a full-outline obstruction on each of Metal1 to Metal5, and the absence of TopMetal2 and TopVia2 shapes. The LEF target runs it before the rename, and it passed on both builds:
 
 .. code-block:: text
 
-   check_abstract: build/views-dev/brownsea_cls_eco/views/brownsea_cls.lef.partial: macro brownsea_cls, 2388.96 x 1592.64 um, 364 pins
+   check_abstract: build/brownsea_cls_eco/views/brownsea_cls.lef.partial: macro brownsea_cls, 2388.96 x 1592.64 um, 364 pins
    ok   ports        362 ports, missing 0, unknown 0
    ok   pin_edges    signal pins off the edge or its layer (Metal3 west and east, Metal2 south and north): 0
    ok   pin_sides    pins off their side (keys west, descriptors east, the rest south): 0
@@ -150,10 +150,10 @@ For each corner, scripts/read_block_views.tcl reads the netlist, that corner's S
 
 .. code-block:: text
 
-   Error: read_block_views.tcl, 35 views: Error: 1670 build/views-dev/brownsea_cls/bad_views/views/brownsea_cls_typical.spef line 833391, syntax error
+   Error: read_block_views.tcl, 35 views: Error: 1670 build/brownsea_cls/bad_views/views/brownsea_cls_typical.spef line 833096, syntax error
    Error: read_macro_views.tcl, 67 views: LEF pins without a Liberty port: 0 ; Liberty ports without a LEF pin: 1 desc_valid
 
-Every view of both builds was read at each corner. The Liberty has the same 364 ports as the LEF's pins, no pin lacks an access point, and the SPEF leaves unannotated only 270 drivers without a load (the four unread AXI address bits and the clock tree's dummy loads). A typical excerpt of the frozen build:
+Every view of the frozen build was read at each corner. The Liberty has the same 364 ports as the LEF's pins, no pin lacks an access point, and the SPEF leaves unannotated only 270 drivers without a load (the four unread AXI address bits and the clock tree's dummy loads). A typical excerpt of the frozen build:
 
 .. code-block:: text
 
@@ -161,10 +161,10 @@ Every view of both builds was read at each corner. The Liberty has the same 364 
    views: typical pins signal Metal2 south 128
    views: typical pins signal Metal3 east 66
    views: typical pins signal Metal3 west 168
-   views: typical model insertion clk min 1.114 max 1.716 ns, the registers' mean arrival 1.388 ns
-   views: typical block setup 1.797 ns, hold 0.021 ns, setup TNS 0.000 ns
-   views: typical block keys        input  hold    0.021 ns at key0_data[2]
-   views: typical model keys        input  hold    0.253 ns at key0_data[2]     hold requirement 1.086 ns
+   views: typical model insertion clk min 1.145 max 1.860 ns, the registers' mean arrival 1.400 ns
+   views: typical block setup 1.669 ns, hold 0.112 ns, setup TNS 0.000 ns
+   views: typical block keys        input  hold    0.133 ns at key0_data[31]
+   views: typical model keys        input  hold    0.363 ns at key0_data[31]    hold requirement 0.987 ns
 
 .. list-table:: The Liberty's arcs against the block's own slack (ns); the key and descriptor ports time against ``clk``
    :header-rows: 1
@@ -176,65 +176,54 @@ Every view of both builds was read at each corner. The Liberty has the same 364 
      - ``desc_valid`` clock-to-output; model, block setup slack
      - Descriptor output shortest clock-to-output; model, block hold slack
    * - Frozen, slow
-     - +0.091, +0.095
-     - 1.062; +0.624, +0.400 (``key0_valid``)
-     - 1.674; +0.473, +0.095 (``key0_data[2]``)
-     - 3.533; +3.446, +3.286
-     - 2.983; +0.736, +0.765
+     - +0.083, +0.186
+     - 1.288; +0.383, +0.168 (``key3_valid``)
+     - 1.539; +0.623, +0.255 (``key0_data[31]``)
+     - 3.672; +3.323, +3.169
+     - 2.390; +0.128, +0.186
    * - Frozen, typical
-     - +1.797, +0.021
-     - 0.553; +1.942, +1.797 (``key0_valid``)
-     - 1.086; +0.253, +0.021 (``key0_data[2]``)
-     - 2.207; +3.965, +3.882
-     - 1.894; +0.455, +0.458
+     - +1.669, +0.112
+     - 0.674; +1.809, +1.669 (``key3_valid``)
+     - 0.987; +0.363, +0.133 (``key0_data[31]``)
+     - 2.299; +3.885, +3.798
+     - 1.536; +0.086, +0.112
    * - Frozen, fast
-     - +2.564, -0.029
-     - 0.279 (``key0_valid``); +2.666, +2.564 (``key2_valid``)
-     - 0.764; +0.125, -0.029 (``key0_data[2]``)
-     - 1.471; +4.251, +4.205
-     - 1.268; +0.279, +0.279
-   * - ECO, slow
-     - +0.265, +0.145
-     - 1.157; +0.477, +0.265 (``key2_valid``)
-     - 1.566; +0.633, +0.247 (``key0_data[31]``)
-     - 3.657; +3.375, +3.207
-     - 3.052; +0.752, +0.784
-   * - ECO, typical
-     - +1.722, +0.110
-     - 0.599; +1.864, +1.722 (``key2_valid``)
-     - 0.999; +0.370, +0.135 (``key0_data[31]``)
-     - 2.280; +3.922, +3.832
-     - 1.934; +0.464, +0.469
-   * - ECO, fast
-     - +2.539, +0.057
-     - 0.278; +2.647, +2.539 (``key2_valid``)
-     - 0.686 (``key3_data[4]``); +0.221, +0.059 (``key2_data[12]``)
-     - 1.512; +4.228, +4.179
-     - 1.304; +0.297, +0.295
+     - +2.519, +0.058
+     - 0.318; +2.615, +2.519 (``key3_valid``)
+     - 0.680 (``key3_data[7]``); +0.220, +0.061 (``key1_data[28]``)
+     - 1.533; +4.200, +4.149
+     - 1.051; +0.051, +0.062
 
-The ECO's own slacks equal those of sign-off run ``eco2`` within 2 ps (+0.266 ns setup at slow, +0.058 ns hold at fast). The frozen build is timed here with the kit's Liberty, which its sign-off configuration now names, where run ``full6`` took an older copy and read +0.330 ns and +0.013 ns. With the kit's Liberty the frozen build misses hold at fast by 29 ps at ``key0_data[2]`` through the hand-off SDC. The committed SDC, measured at the fast corner itself as sign-off measures it, gives -0.0245 ns there, so the SDC written at typical costs about 5 ps at fast.
+The ECO build has no rows, as run ``clean3`` did not read its views back.
+
+The frozen build's own slacks agree with its sign-off in run ``clean3`` within 1 ps at slow and typical (+0.083 ns setup at slow, +0.112 ns hold at typical). At fast the read-back gives the port paths 6 ps more than sign-off, +2.519 ns against +2.513 ns setup at ``key3_valid`` and +0.062 ns against +0.056 ns hold at ``desc_data[24]``, sign-off's worst hold. The hand-off SDC is written at typical, while sign-off measures the mean clock arrival at the fast corner itself, and the difference was not traced further. Both time the frozen build with the kit's Liberty (revision 0.1.4), which its sign-off configuration now names.
 
 What differs
 ------------
 
-Each view holds its own corner: the clock-to-output of ``desc_valid`` is 3.533 ns in the frozen slow model, 2.207 ns at typical and 1.471 ns at fast. Under the release's views the ECO's models are slower than the frozen ones, by 0.12 ns on that arc at slow.
+Each view holds its own corner: the clock-to-output of ``desc_valid`` is 3.672 ns in the frozen slow model, 2.299 ns at typical and 1.533 ns at fast. The ECO's models were not read back, so the effect of the release's views on the arcs is not given here.
 
-The worst port of each interface is the same in the model as in the block, except the key input setup at fast in the frozen build and the key input hold at fast in the ECO. The model counts from the clock port, so its hold requirements at the inputs and its shortest clock-to-output carry the whole insertion delay, whose mean at the registers is 1.39 ns for ``clk`` at typical. Read against the block's mean clock arrival, the model agrees with the block's own analysis at the outputs within 45 ps on hold and leaves 0.04 to 0.17 ns more setup slack. At the inputs it leaves 0.10 to 0.24 ns more setup slack and 0.15 to 0.43 ns more hold slack than the block's own analysis, which counts each budget from its reference register's derated clock arrival. The cause of the hold difference was not isolated. The AXI ports differ further, by 0.31 to 1.11 ns: the block's own analysis takes the whole 0 to 0.5 ns window of ``axi_clk`` against each check, while the mean arrival holds half of it and the model none. Chip-level hold at the key and descriptor inputs should therefore be checked flat, or with the difference above kept as margin.
+The worst port of each interface is the same in the model as in the block, except the key input hold at fast. The model counts from the clock port, so its hold requirements at the inputs and its shortest clock-to-output carry the whole insertion delay, whose mean at the registers is 1.40 ns for ``clk`` at typical. Read against the block's mean clock arrival, the model leaves 8 to 58 ps less hold slack at the outputs than the block's own analysis, the most at ``desc_data[24]`` at slow, and 0.045 to 0.154 ns more setup slack. At the inputs it leaves 0.096 to 0.225 ns more setup slack and 0.159 to 0.420 ns more hold slack than the block's own analysis, which counts each budget from its reference register's derated clock arrival. The cause of the hold difference was not isolated. The AXI ports differ further, by 0.314 to 1.106 ns: the block's own analysis takes the whole 0 to 0.5 ns window of ``axi_clk`` against each check, while the mean arrival holds half of it and the model none. Chip-level hold at the key and descriptor inputs should therefore be checked flat, or with the difference above kept as margin.
 
 Not checked
 -----------
 
-The power-connected netlist was not compared with the GDS by LVS, and no chip-level route was run against the abstract. The shift and capture SDC were written but not read back. The Liberty models list ``VDD`` and ``VSS`` as signal inputs of zero capacitance, as ``write_timing_model`` writes them, and carry no ``pg_pin`` groups. The abstract's obstructions cover the keep-out, which the integration notes ask the chip to cut back before it routes the monitor wiring. Neither view set was written from a clean build: on ``build/brownsea_cls`` and ``build/brownsea_cls_eco`` as found, the stamps of every frozen stage differ from the present checkout, and the GDS, extraction, ECO and kit-release scripts are newer than their outputs. Make without the ``-o`` options below would rebuild both databases and their GDS, and write ``build/kit_release`` again, before writing the views.
+The power-connected netlist was not compared with the GDS by LVS, and no chip-level route was run against the abstract. The shift and capture SDC were written but not read back. The Liberty models list ``VDD`` and ``VSS`` as signal inputs of zero capacitance, as ``write_timing_model`` writes them, and carry no ``pg_pin`` groups. The abstract's obstructions cover the keep-out, which the integration notes ask the chip to cut back before it routes the monitor wiring. In run ``clean3`` the ECO's sign-off failed on the electrical check, and make stopped ``eco-signoff`` there. ``eco-views-check`` and ``eco-clock-report`` were therefore not run, so the ECO's views were written but not read back and its clock tree was not measured.
 
 Commands
 --------
 
-With four threads the first command took 2 min 23 s. The second took 2 min 47 s for ``eco-views`` with the ECO's extraction and 31 s for ``eco-views-check``, and 2 min 24 s for both once the extraction stood.
+Run ``clean3`` wrote and read the views as part of one command on a clean clone:
 
 .. code-block:: text
 
-   F=build/views-dev/brownsea_cls E=build/views-dev/brownsea_cls_eco
-   make FLOW_BUILD=$F ECO_BUILD=$E ECO_FROZEN=build/brownsea_cls -o $F/final.odb -o $F/final.gds -o $F/final.slow.spef \
-     views views-check check-abstract-case views-check-case
-   make FLOW_BUILD=$F ECO_BUILD=$E ECO_FROZEN=build/brownsea_cls ECO_THREADS=4 -o $E/final.odb -o $E/final.gds \
-     -o scripts/kit_release.py eco-views eco-views-check
+   make -j2 signoff SIGNOFF_FLAGS=--record CORES=6
+
+``signoff`` runs ``frozen-signoff`` and ``eco-signoff``. ``frozen-signoff`` builds the frozen database and ``views``, runs the sign-off command, and then runs ``views-check``, ``views-check-case``, ``check-abstract-case``, ``clock-report`` and ``clock-report-case`` with the project's other checks. ``eco-signoff`` builds the ECO database and ``eco-views``, runs the ECO's sign-off, and then runs ``eco-views-check`` and ``eco-clock-report``. On a build that already stands, the same views and checks are run alone:
+
+.. code-block:: text
+
+   make views views-check check-abstract-case views-check-case
+   make eco-views eco-views-check
+
+Run ``clean3`` did not time the view targets apart from the rest of the run.
