@@ -126,6 +126,10 @@ The ECO's sign-off failed ``frozen`` and passed the other 28 checks: ``fail cloc
      - clean3 ECO
      - electrical: capacitance at slow in func, shift and capture, 1 pin
      - 311.2 fF against 300, ``chain.capture[109]$_DFF_P_/Q``
+   * - eco3, the ECO rerun with commit 69c048e
+     - clean3's frozen database
+     - antenna: 1 net
+     - ratio 432.79 against 200, ``net9186`` at ``bank_channel[0].bank.ram.memory/A_DIN[63]`` on Metal2
 
 Run clean3
 ----------
@@ -140,6 +144,18 @@ The ECO's sign-off failed one check and passed 29::
             fail capacitance/func/slow_1p08V_125C: 1 pins over; worst chain.capture[109]$_DFF_P_/Q 311.2 fF (at most 300)
 
 The ECO's own extraction of its final database shows the same pin, while that of the second round's database showed none over the limit, so the third round's reroute lifted the net over it and no round follows. On the frozen database the net reads 250 fF with the kit's rules. Commit 69c048e makes each ECO round upsize the drivers of nets within 15% of their capacitance limit, clock nets and macros aside, before it repairs and routes.
+
+ECO rerun eco3
+--------------
+
+Run ``eco3`` took a clone of commit 69c048e beside the locked limits, copied clean3's frozen build into its ``build/``, and ran ``make -j2 -o build/brownsea_cls/final.odb eco-signoff SIGNOFF_FLAGS=--record CORES=6``. The three rounds upsized 12, 5 and 0 drivers near their capacitance limit, and the ECO's own extraction of its final database showed no pin over a limit, setup +0.077 ns and hold +0.060 ns. ``scripts/check_eco.tcl`` passed with 2.20% of the frozen cells moved or added.
+
+Sign-off passed ``electrical`` and failed ``antenna``::
+
+    FAIL  antenna      0 of 1 items passed, 126 s
+            fail nets: 1 nets break an antenna rule: net9186 on Metal2 at bank_channel[0].bank.ram.memory/A_DIN[63] (ratio 432.79, at most 200.00)
+
+The ECO's own ``check_antennas`` reported the same net after each of the antenna rounds of each ECO round, so repair_antennas placed no diode that cured it. The net is the output of one write-data register of bank 0, which drives the same bit in both halves of the SRAM word, ``A_DIN[31]`` and ``A_DIN[63]``, and its Metal2 run to the second pin carries the ratio. The frozen build's routes of that net passed. The cure was not found before this record was written.
 
 Worst paths and the flow beside sign-off
 ----------------------------------------

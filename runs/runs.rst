@@ -172,5 +172,13 @@ Runs
      - not reported
      - 0 (DRC deck clean)
      - 729,510
+   * - ECO rerun eco3 with commit 69c048e on clean3's frozen database, sign-off failed ``antenna`` (one net)
+     - ECO, GDS, sign-off
+     - +0.080
+     - 0
+     - +0.060
+     - not reported
+     - DRC still running when this was written
+     - not recorded
 
 Setup is at the slow corner in func. Up to placement the clocks are ideal and hold is not timed. From the clock tree on, hold is the worst over the slow and fast corners, and the last row is sign-off's, on extracted parasitics.
