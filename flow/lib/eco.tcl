@@ -156,6 +156,35 @@ foreach inst $near_drivers {
   }
 }
 puts "eco: [llength $near_drivers] drivers within 15% of their capacitance limit, $upsized_near upsized"
+
+# SRAM inputs whose net the previous round's antenna repair could not cure get a buffer beside the
+# pin, so that the long run ends on a standard cell's gate, which a diode can protect. In run eco3
+# the write-data net to bank 0's A_DIN[63] kept a Metal2 ratio of 433 against 200 through every round.
+set antenna_report [file rootname $::env(ECO_FROM)].antenna.rpt
+set antenna_pins {}
+if {[file exists $antenna_report]} {
+  set report_file [open $antenna_report]
+  set pin ""
+  foreach line [split [read $report_file] \n] {
+    if {[regexp {^\s+Pin:\s+(\S+)\s+\((\S+)\)} $line -> name master]} {
+      set pin [expr {$master eq $sram_master ? $name : ""}]
+    } elseif {$pin ne "" && [string match *VIOLATED* $line] && [lsearch -exact $antenna_pins $pin] < 0} {
+      lappend antenna_pins $pin
+    }
+  }
+  close $report_file
+}
+foreach pin $antenna_pins {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  set box [$iterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [sta::find_pin [$iterm getName]] -location [list $x $y] \
+    -buffer_name ${to}_antenna_[lsearch -exact $antenna_pins $pin]
+}
+puts "eco: [llength $antenna_pins] SRAM pins buffered for the antenna rule: $antenna_pins"
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
 repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_gate_cloning -max_buffer_percent [buffer_percent 0.5]
 repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent [buffer_percent 1.0]
