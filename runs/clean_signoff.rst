@@ -155,7 +155,7 @@ Sign-off passed ``electrical`` and failed ``antenna``::
     FAIL  antenna      0 of 1 items passed, 126 s
             fail nets: 1 nets break an antenna rule: net9186 on Metal2 at bank_channel[0].bank.ram.memory/A_DIN[63] (ratio 432.79, at most 200.00)
 
-The ECO's own ``check_antennas`` reported the same net after each of the antenna rounds of each ECO round, so repair_antennas placed no diode that cured it. The net is the output of one write-data register of bank 0, which drives the same bit in both halves of the SRAM word, ``A_DIN[31]`` and ``A_DIN[63]``, and its Metal2 run to the second pin carries the ratio. The frozen build's routes of that net passed. The cure was not found before this record was written.
+The ECO's own ``check_antennas`` reported the same net after each of the antenna rounds of each ECO round, so repair_antennas placed no diode that cured it. The net is the output of one write-data register of bank 0, which drives the same bit in both halves of the SRAM word, ``A_DIN[31]`` and ``A_DIN[63]``, and its Metal2 run to the second pin carries the ratio. The frozen build's routes of that net passed. Each round placed a diode that global routing took as a cure, and the violation came back after detailed routing. Commit dace6fc makes each ECO round buffer an SRAM input that the previous round's antenna report still names, beside the pin, so that the long run ends on a standard cell's gate. Run ``eco4`` repeats the ECO with it, and run ``clean4`` (69c048e) was stopped during its frozen sign-off.
 
 Worst paths and the flow beside sign-off
 ----------------------------------------
@@ -252,4 +252,4 @@ Run ``repeat1`` copied clean1's ``route.odb`` into a second build folder and ran
 Not run
 -------
 
-Density rules were not run in DRC. The typical corner is not in the flow's own sessions. The ECO's sign-off with commit 69c048e had not ended when this record was written, and neither had the whole ``make signoff`` from a clean clone of that commit (run ``clean4``).
+Density rules were not run in DRC. The typical corner is not in the flow's own sessions. The ECO's sign-off with commit dace6fc (run ``eco4``) had not ended when this record was written, and no ``make signoff`` from a clean clone has passed both builds in one run.
