@@ -178,7 +178,7 @@ Runs
      - 0
      - +0.060
      - not reported
-     - DRC still running when this was written
+     - not finished (the sign-off was stopped for the next fix)
      - not recorded
 
 Setup is at the slow corner in func. Up to placement the clocks are ideal and hold is not timed. From the clock tree on, hold is the worst over the slow and fast corners, and the last row is sign-off's, on extracted parasitics.
