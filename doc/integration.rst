@@ -3,7 +3,7 @@ Brownsea-CLS integration notes
 
 Brownsea-CLS is delivered as a hard block for flat placement in the line-card chip. Its outline is 2388.96 x 1592.64 um, and every coordinate below is in um from the south-west corner of that outline, in the block's own orientation. This document states what the chip must provide at the block's boundary and what it may assume about the block.
 
-Two builds are handed over, both from sign-off run ``clean3``, one ``make signoff`` from a clean clone of commit 82ba43e. The frozen build is the routed database that this run built and signed off. The ECO build is the late release ECO that the same run made on that frozen database. The chip is made with the late release, so chip integration takes the ECO build, and the frozen build's views and records are kept beside it for reference. The frozen build passed sign-off in run ``clean3``. The ECO build failed one check there, the capacitance limit on one pin (see Late kit release).
+Two builds are handed over, both from sign-off run ``clean3``, one ``make signoff`` from a clean clone of commit 82ba43e. The frozen build is the routed database that this run built and signed off. The ECO build is the late release ECO that the same run made on that frozen database. The chip is made with the late release, so chip integration takes the ECO build, and the frozen build's views and records are kept beside it for reference. The frozen build passed sign-off in run ``clean3``. The ECO build failed one check there, the capacitance limit on one pin, and its rerun with the fix failed the antenna check on one net (see Late kit release).
 
 Sign-off of the frozen build now reads the kit's own Liberty (revision 0.1.4) for the standard cells, where the earlier run ``full6`` took an older copy (run record "Clean sign-off run").
 
@@ -165,7 +165,7 @@ In the test modes both clock ports carry the test clock, and the constraints tak
 Clock tree figures
 ~~~~~~~~~~~~~~~~~~
 
-The table below was measured by ``scripts/clock_report.tcl`` on the frozen database of run ``clean3``, with ``make clock-report`` as part of that run's ``make signoff``. Each corner was timed in a session of its own with the functional constraints and the flow's extraction of that corner, read before the constraints. The frozen build was timed with the kit's Liberty and extraction rules. ``make eco-clock-report``, which times the ECO build with the late release's, was not run in ``clean3``, because ``make signoff`` runs it after the ECO's sign-off and that sign-off failed. This section therefore gives no clock figures of the ECO database of run ``clean3``.
+The table below was measured by ``scripts/clock_report.tcl`` on the frozen database of run ``clean3``, with ``make clock-report`` as part of that run's ``make signoff``. Each corner was timed in a session of its own with the functional constraints and the flow's extraction of that corner, read before the constraints. The frozen build was timed with the kit's Liberty and extraction rules. ``make eco-clock-report``, which times the ECO build with the late release's, was not run in ``clean3``, because ``make signoff`` runs it after the ECO's sign-off and that sign-off failed. Run ``eco3``, the ECO's three rounds and sign-off rerun with commit 69c048e on the frozen database of run ``clean3``, failed its sign-off too and ended before ``make eco-clock-report`` (see Late kit release). This section therefore gives no clock figures of an ECO database.
 
 Insertion delay runs from the rising edge at the clock port to the rising edge at a sink's clock pin. It leaves out the source latency, so the 0 to 0.5 ns window of ``axi_clk`` comes on top of its figures. Early figures are from the minimum analysis and late ones from the maximum analysis, with the constraints' on-chip variation derates of 0.95 and 1.05 on cells and nets. The sinks are the clock pins of the flip-flops and the scan lockup latch, of the clock gates, and of the SRAMs. Every SRAM is clocked by ``clk``. A clock gate's clock pin stands one branch above the flip-flops that it clocks, so it arrives earlier than they do. Skew is the latest sink of a clock less its earliest, over all its sinks, clock gates included. The offset at the crossing registers is the capturing register's insertion delay less the launching register's, over every pair of registers that a path joins from one clock to the other (scan data and scan enable pins left out), with both figures early or both late. A positive offset means that the capturing clock arrives later.
 
@@ -401,3 +401,12 @@ The ECO's sign-off gave SIGNOFF FAIL on a single check. The electrical check fou
    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst chain.capture[109]$_DFF_P_/Q 311.2 fF (at most 300)
 
 The same pin loads 280 fF at typical and 248.8 fF at fast, within the limit. The run record "Clean sign-off run" gives the cause and the change to the ECO script that follows it. ``make signoff`` stops the ECO's part at that failure, so run ``clean3`` did not read back the ECO's views, measure its clock tree, or run its hold-buffer and floorplan checks.
+
+Commit 69c048e makes each ECO round upsize the drivers of nets within 15% of their capacitance limit before it repairs and routes. Run ``eco3`` is the ECO's three rounds and sign-off rerun with commit 69c048e on the frozen database of run ``clean3``, by ``make -o build/brownsea_cls/final.odb eco-signoff`` on a copy of that build. Its sign-off passed the electrical check and failed the antenna check on one net:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 126 s
+           fail nets: 1 nets break an antenna rule: net9186 on Metal2 at bank_channel[0].bank.ram.memory/A_DIN[63] (ratio 432.79, at most 200.00)
+
+The ECO's own antenna report of its final database names the same net and ratio. Make ended with a termination signal (``Error 143``) while sign-off's DRC was still running, so run ``eco3`` gave no sign-off verdict and wrote no sign-off report. Its views were written but not read back, and its clock tree, hold buffers and floorplan were not checked. No read-back, clock or check figures of an ECO database are therefore given here.

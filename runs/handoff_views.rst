@@ -5,6 +5,8 @@ The block is handed to chip integration as the same set of views from two builds
 
 The figures below come from sign-off run ``clean3``, one ``make -j2 signoff SIGNOFF_FLAGS=--record CORES=6`` from a clean clone of commit 82ba43e with an empty ``build/``. The frozen build is the frozen database of run ``clean3``, and the ECO build is the ECO database of run ``clean3``, which the same run made on that frozen database. Both view sets were written by that run. The frozen build's sign-off passed, and its views were read back. The ECO's sign-off failed on the capacitance of one pin at slow (``chain.capture[109]$_DFF_P_/Q``, 311.2 fF against 300 fF), and make stopped the ECO's part there, so ``eco-views-check`` and ``eco-clock-report`` were not run and the ECO's views were not read back.
 
+Commit 69c048e makes each ECO round upsize the drivers of nets within 15% of their capacitance limit. Run ``eco3`` is the ECO's three rounds and sign-off rerun with commit 69c048e on the frozen database of run ``clean3``, by ``make -j2 -o build/brownsea_cls/final.odb eco-signoff SIGNOFF_FLAGS=--record CORES=6`` on a copy of that build. It wrote a new set of ECO views, and its sign-off passed the electrical check and failed the antenna check on one net, ``net9186`` on Metal2 at ``bank_channel[0].bank.ram.memory/A_DIN[63]`` (ratio 432.79 against 200). Make ended with a termination signal (``Error 143``) while sign-off's DRC was still running, before ``eco-views-check`` and ``eco-clock-report``. Run ``eco3`` therefore read no ECO view back either, and the ECO sizes below remain those of run ``clean3``.
+
 Views
 -----
 
@@ -194,7 +196,7 @@ Every view of the frozen build was read at each corner. The Liberty has the same
      - 1.533; +4.200, +4.149
      - 1.051; +0.051, +0.062
 
-The ECO build has no rows, as run ``clean3`` did not read its views back.
+The ECO build has no rows, as neither run ``clean3`` nor run ``eco3`` read its views back.
 
 The frozen build's own slacks agree with its sign-off in run ``clean3`` within 1 ps at slow and typical (+0.083 ns setup at slow, +0.112 ns hold at typical). At fast the read-back gives the port paths 6 ps more than sign-off, +2.519 ns against +2.513 ns setup at ``key3_valid`` and +0.062 ns against +0.056 ns hold at ``desc_data[24]``, sign-off's worst hold. The hand-off SDC is written at typical, while sign-off measures the mean clock arrival at the fast corner itself, and the difference was not traced further. Both time the frozen build with the kit's Liberty (revision 0.1.4), which its sign-off configuration now names.
 
@@ -208,7 +210,7 @@ The worst port of each interface is the same in the model as in the block, excep
 Not checked
 -----------
 
-The power-connected netlist was not compared with the GDS by LVS, and no chip-level route was run against the abstract. The shift and capture SDC were written but not read back. The Liberty models list ``VDD`` and ``VSS`` as signal inputs of zero capacitance, as ``write_timing_model`` writes them, and carry no ``pg_pin`` groups. The abstract's obstructions cover the keep-out, which the integration notes ask the chip to cut back before it routes the monitor wiring. In run ``clean3`` the ECO's sign-off failed on the electrical check, and make stopped ``eco-signoff`` there. ``eco-views-check`` and ``eco-clock-report`` were therefore not run, so the ECO's views were written but not read back and its clock tree was not measured.
+The power-connected netlist was not compared with the GDS by LVS, and no chip-level route was run against the abstract. The shift and capture SDC were written but not read back. The Liberty models list ``VDD`` and ``VSS`` as signal inputs of zero capacitance, as ``write_timing_model`` writes them, and carry no ``pg_pin`` groups. The abstract's obstructions cover the keep-out, which the integration notes ask the chip to cut back before it routes the monitor wiring. In run ``clean3`` the ECO's sign-off failed on the electrical check, and make stopped ``eco-signoff`` there. ``eco-views-check`` and ``eco-clock-report`` were therefore not run, so the ECO's views were written but not read back and its clock tree was not measured. The same holds for run ``eco3``, which failed the antenna check on one net and ended during sign-off's DRC.
 
 Commands
 --------
