@@ -165,7 +165,7 @@ In the test modes both clock ports carry the test clock, and the constraints tak
 Clock tree figures
 ~~~~~~~~~~~~~~~~~~
 
-The table below was measured by ``scripts/clock_report.tcl`` on the frozen database of run ``clean3``, with ``make clock-report`` as part of that run's ``make signoff``. Each corner was timed in a session of its own with the functional constraints and the flow's extraction of that corner, read before the constraints. The frozen build was timed with the kit's Liberty and extraction rules. ``make eco-clock-report``, which times the ECO build with the late release's, was not run in ``clean3``, because ``make signoff`` runs it after the ECO's sign-off and that sign-off failed. Run ``eco3``, the ECO's three rounds and sign-off rerun with commit 69c048e on the frozen database of run ``clean3``, failed its sign-off too and ended before ``make eco-clock-report`` (see Late kit release). This section therefore gives no clock figures of an ECO database.
+The table below was measured by ``scripts/clock_report.tcl`` on the frozen database of run ``clean3``, with ``make clock-report`` as part of that run's ``make signoff``. Each corner was timed in a session of its own with the functional constraints and the flow's extraction of that corner, read before the constraints. The frozen build was timed with the kit's Liberty and extraction rules. ``make eco-clock-report``, which times the ECO build with the late release's, was not run in ``clean3``, because ``make signoff`` runs it after the ECO's sign-off and that sign-off failed. Run ``eco3``, the ECO's three rounds and sign-off rerun with commit 69c048e on the frozen database of run ``clean3``, failed its sign-off too and ended before ``make eco-clock-report`` (see Late kit release). The ECO database of run ``eco4`` (commit dace6fc, on the same frozen database, see Late kit release) was measured with ``make eco-clock-report``. At slow its ``clk`` flip-flops see 1.858 to 2.874 ns early and 2.108 to 3.217 ns late, its ``axi_clk`` flip-flops 2.170 to 2.308 ns early and 2.454 to 2.602 ns late, and its SRAMs 2.130 to 2.572 ns early. The skew is 1.771 ns early and 1.972 ns late on ``clk`` and 0.717 and 0.820 ns on ``axi_clk``. At the crossing registers the offset is 0.105 to 0.233 ns from ``clk`` to ``axi_clk`` and -0.446 to -0.126 ns from ``axi_clk`` to ``clk`` at slow, and 0.037 to 0.097 ns and -0.176 to -0.051 ns at fast. The full lines are in ``build/clock_report/eco.slow.clock`` and ``eco.fast.clock`` of that run.
 
 Insertion delay runs from the rising edge at the clock port to the rising edge at a sink's clock pin. It leaves out the source latency, so the 0 to 0.5 ns window of ``axi_clk`` comes on top of its figures. Early figures are from the minimum analysis and late ones from the maximum analysis, with the constraints' on-chip variation derates of 0.95 and 1.05 on cells and nets. The sinks are the clock pins of the flip-flops and the scan lockup latch, of the clock gates, and of the SRAMs. Every SRAM is clocked by ``clk``. A clock gate's clock pin stands one branch above the flip-flops that it clocks, so it arrives earlier than they do. Skew is the latest sink of a clock less its earliest, over all its sinks, clock gates included. The offset at the crossing registers is the capturing register's insertion delay less the launching register's, over every pair of registers that a path joins from one clock to the other (scan data and scan enable pins left out), with both figures early or both late. A positive offset means that the capturing clock arrives later.
 

@@ -130,6 +130,10 @@ The ECO's sign-off failed ``frozen`` and passed the other 28 checks: ``fail cloc
      - clean3's frozen database
      - antenna: 1 net
      - ratio 432.79 against 200, ``net9186`` at ``bank_channel[0].bank.ram.memory/A_DIN[63]`` on Metal2
+   * - eco4 and eco4_final, the ECO with commit dace6fc
+     - clean3's frozen database
+     - none (eco4 failed only on the stale pending row)
+     -
 
 Run clean3
 ----------
@@ -155,7 +159,16 @@ Sign-off passed ``electrical`` and failed ``antenna``::
     FAIL  antenna      0 of 1 items passed, 126 s
             fail nets: 1 nets break an antenna rule: net9186 on Metal2 at bank_channel[0].bank.ram.memory/A_DIN[63] (ratio 432.79, at most 200.00)
 
-The ECO's own ``check_antennas`` reported the same net after each of the antenna rounds of each ECO round, so repair_antennas placed no diode that cured it. The net is the output of one write-data register of bank 0, which drives the same bit in both halves of the SRAM word, ``A_DIN[31]`` and ``A_DIN[63]``, and its Metal2 run to the second pin carries the ratio. The frozen build's routes of that net passed. Each round placed a diode that global routing took as a cure, and the violation came back after detailed routing. Commit dace6fc makes each ECO round buffer an SRAM input that the previous round's antenna report still names, beside the pin, so that the long run ends on a standard cell's gate. Run ``eco4`` repeats the ECO with it, and run ``clean4`` (69c048e) was stopped during its frozen sign-off.
+The ECO's own ``check_antennas`` reported the same net after each of the antenna rounds of each ECO round, so repair_antennas placed no diode that cured it. The net is the output of one write-data register of bank 0, which drives the same bit in both halves of the SRAM word, ``A_DIN[31]`` and ``A_DIN[63]``, and its Metal2 run to the second pin carries the ratio. The frozen build's routes of that net passed. Each round placed a diode that global routing took as a cure, and the violation came back after detailed routing. Commit dace6fc makes each ECO round buffer an SRAM input that the previous round's antenna report still names, beside the pin, so that the long run ends on a standard cell's gate. Run ``eco4`` repeated the ECO with it, and run ``clean4`` (69c048e) was stopped during its frozen sign-off.
+
+ECO rerun eco4
+--------------
+
+Run ``eco4`` pulled commit dace6fc into the same clone and ran ``make -j2 -o build/brownsea_cls/final.odb eco-signoff SIGNOFF_FLAGS=--record CORES=6`` again on clean3's frozen database. The first round repeated eco3's. The second read the first round's antenna report, which named ``bank_channel[0].bank.ram.memory/A_DIN[63]``, and put a buffer beside that pin (``eco: 1 SRAM pins buffered for the antenna rule``). Its antenna repair then left no net, and neither did the third round's. The ECO's own extraction of the final database showed setup +0.077 ns, hold +0.058 ns and no pin over a limit, and ``scripts/check_eco.tcl`` passed with 2.16% of the frozen cells moved or added.
+
+Its sign-off failed only on the pending row that eco3 had left: ``fail pending/nets: nothing fails under the pending row brownsea_cls_eco:antenna:nets: remove the row``. The row was removed, and ``signoff run signoff/brownsea_cls_eco.toml --record`` ran again on the same databases from a clone of commit 33f8170 with the row removed (run ``eco4_final``).
+
+``eco4_final`` gave SIGNOFF PASS with 30 checks passed (lock, frozen and DRC and LVS among them): setup +0.086 ns, hold +0.058 ns, 2.05% of the frozen cells moved or added, 56.2 mW, IR drop 0.169%, worst clock pin 77 ps. The ECO's own checks, which the stopped make had not reached, were then run with make on the same databases and passed: the views' read-back at three corners, the clock report, hold buffers at 5.33% of cell area and the floorplan check. ``runs/signoff.csv`` holds eco4_final's figures for the ECO.
 
 Worst paths and the flow beside sign-off
 ----------------------------------------
@@ -252,4 +265,4 @@ Run ``repeat1`` copied clean1's ``route.odb`` into a second build folder and ran
 Not run
 -------
 
-Density rules were not run in DRC. The typical corner is not in the flow's own sessions. The ECO's sign-off with commit dace6fc (run ``eco4``) had not ended when this record was written, and no ``make signoff`` from a clean clone has passed both builds in one run.
+Density rules were not run in DRC. The typical corner is not in the flow's own sessions. No ``make signoff`` from a clean clone has passed both builds in one run, and the ECO's ``--release`` was not run.

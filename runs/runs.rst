@@ -180,5 +180,13 @@ Runs
      - not reported
      - not finished (the sign-off was stopped for the next fix)
      - not recorded
+   * - ECO rerun eco4 with commit dace6fc on clean3's frozen database, sign-off eco4_final
+     - ECO, GDS, sign-off
+     - +0.086
+     - 0
+     - +0.058
+     - not reported
+     - 0 (DRC deck clean)
+     - 729,510
 
 Setup is at the slow corner in func. Up to placement the clocks are ideal and hold is not timed. From the clock tree on, hold is the worst over the slow and fast corners, and the last row is sign-off's, on extracted parasitics.

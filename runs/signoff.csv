@@ -28,15 +28,15 @@ brownsea_cls_eco,bench_power_to_ns,125953
 brownsea_cls_eco,cell_area_um2,729510
 brownsea_cls_eco,core_area_um2,3.71594e+06
 brownsea_cls_eco,die_area_um2,3.80475e+06
-brownsea_cls_eco,eco_changed_fraction,0.0203191
+brownsea_cls_eco,eco_changed_fraction,0.0205144
 brownsea_cls_eco,excepted_endpoints,3506
 brownsea_cls_eco,exceptions,13
-brownsea_cls_eco,hold_slack_ns,0.060005
+brownsea_cls_eco,hold_slack_ns,0.058123
 brownsea_cls_eco,max_delays_ns,24.999
 brownsea_cls_eco,multicycles,1
 brownsea_cls_eco,period_ns,8.333
-brownsea_cls_eco,power_mw,56.187
-brownsea_cls_eco,setup_slack_ns,0.086334
+brownsea_cls_eco,power_mw,56.1816
+brownsea_cls_eco,setup_slack_ns,0.085982
 brownsea_cls_eco,synth_cells,23912
 brownsea_cls_eco,timed_endpoints,43341
-brownsea_cls_eco,wire_length_um,2.56195e+06
+brownsea_cls_eco,wire_length_um,2.56213e+06
