@@ -409,4 +409,4 @@ Commit 69c048e makes each ECO round upsize the drivers of nets within 15% of the
    FAIL  antenna      0 of 1 items passed, 126 s
            fail nets: 1 nets break an antenna rule: net9186 on Metal2 at bank_channel[0].bank.ram.memory/A_DIN[63] (ratio 432.79, at most 200.00)
 
-The ECO's own antenna report of its final database names the same net and ratio. Make ended with a termination signal (``Error 143``) while sign-off's DRC was still running, so run ``eco3`` gave no sign-off verdict and wrote no sign-off report. Its views were written but not read back, and its clock tree, hold buffers and floorplan were not checked. No read-back, clock or check figures of an ECO database are therefore given here.
+The ECO's own antenna report of its final database names the same net and ratio. Make ended with a termination signal (``Error 143``) while sign-off's DRC was still running, so run ``eco3`` gave no sign-off verdict and wrote no sign-off report. Its views were written but not read back, and its clock tree, hold buffers and floorplan were not checked. Commit dace6fc makes each ECO round buffer an SRAM input that the previous round's antenna report still names. Run ``eco4`` repeated the ECO with it on the same frozen database, and its sign-off, repeated as ``eco4_final`` once the stale pending row was removed, gave SIGNOFF PASS with setup +0.086 ns, hold +0.058 ns, 2.05% of the frozen cells moved or added, 56.2 mW and an IR drop of 0.169%. Its views were read back at the three corners, and its clock tree, hold buffers (5.33%) and floorplan were checked, all passing. The chip takes the ECO database of run ``eco4``.
