@@ -57,7 +57,7 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/groute.odb FORCE
 
 $(FLOW_BUILD)/repair.stamp: $(FLOW_BUILD)/route.odb FORCE
 	@$(flow_stamp) $@ $< $(flow_setup) flow/lib/load.tcl flow/lib/timing.tcl flow/lib/constraints.tcl \
-	  flow/lib/repair.tcl flow/lib/extract.tcl $(flow_constraints) $(flow_views) \
+	  flow/lib/repair.tcl flow/lib/extract.tcl flow/lib/electrical.tcl $(flow_constraints) $(flow_views) \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.stamp
