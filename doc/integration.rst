@@ -3,7 +3,7 @@ Brownsea-CLS integration notes
 
 Brownsea-CLS is delivered as a hard block for flat placement in the line-card chip. Its outline is 2388.96 x 1592.64 um, and every coordinate below is in um from the south-west corner of that outline, in the block's own orientation. This document states what the chip must provide at the block's boundary and what it may assume about the block.
 
-Two builds are handed over, both from sign-off run ``clean3``, one ``make signoff`` from a clean clone of commit 82ba43e. The frozen build is the routed database that this run built and signed off. The ECO build is the late release ECO that the same run made on that frozen database. The chip is made with the late release, so chip integration takes the ECO build, and the frozen build's views and records are kept beside it for reference. The frozen build passed sign-off in run ``clean3``. The ECO build failed one check there, the capacitance limit on one pin, and its rerun with the fix failed the antenna check on one net (see Late kit release).
+Two builds are handed over, both from run ``clean5``, one ``make signoff`` from a clean clone of commit 111e3e8. The frozen build is the routed database that this run built and signed off. The ECO build is the late release ECO that the same run made on that frozen database. The chip is made with the late release, so chip integration takes the ECO build, and the frozen build's views and records are kept beside it for reference. Both builds passed sign-off in run ``clean5`` and passed ``signoff run --release`` on its databases. Every figure below is from that run unless another run is named.
 
 Sign-off of the frozen build now reads the kit's own Liberty (revision 0.1.4) for the standard cells, where the earlier run ``full6`` took an older copy (run record "Clean sign-off run").
 
@@ -35,7 +35,7 @@ The sign-off records of both builds are ``runs/signoff.csv``, the run table and 
 Outline and pins
 ----------------
 
-The signal pins stand on the west, east and south edges, and the north edge has none. Each pin is a rectangle at the die edge, 0.72 um deep and 0.20 um wide. The positions below were read from the LEF abstract written from the frozen database of run ``clean3``. The abstract of the ECO database of run ``clean3`` is the same file, and the ECO's sign-off found no change to the frozen build's pins or pin order.
+The signal pins stand on the west, east and south edges, and the north edge has none. Each pin is a rectangle at the die edge, 0.72 um deep and 0.20 um wide. The positions below were read from the LEF abstract of run ``clean3``, which is byte for byte the abstract that run ``clean5`` wrote for each build, and the ECO's sign-off found no change to the frozen build's pins or pin order.
 
 .. list-table::
    :header-rows: 1
@@ -165,13 +165,77 @@ In the test modes both clock ports carry the test clock, and the constraints tak
 Clock tree figures
 ~~~~~~~~~~~~~~~~~~
 
-The table below was measured by ``scripts/clock_report.tcl`` on the frozen database of run ``clean3``, with ``make clock-report`` as part of that run's ``make signoff``. Each corner was timed in a session of its own with the functional constraints and the flow's extraction of that corner, read before the constraints. The frozen build was timed with the kit's Liberty and extraction rules. ``make eco-clock-report``, which times the ECO build with the late release's, was not run in ``clean3``, because ``make signoff`` runs it after the ECO's sign-off and that sign-off failed. Run ``eco3``, the ECO's three rounds and sign-off rerun with commit 69c048e on the frozen database of run ``clean3``, failed its sign-off too and ended before ``make eco-clock-report`` (see Late kit release). The ECO database of run ``eco4`` (commit dace6fc, on the same frozen database, see Late kit release) was measured with ``make eco-clock-report``. At slow its ``clk`` flip-flops see 1.858 to 2.874 ns early and 2.108 to 3.217 ns late, its ``axi_clk`` flip-flops 2.170 to 2.308 ns early and 2.454 to 2.602 ns late, and its SRAMs 2.130 to 2.572 ns early. The skew is 1.771 ns early and 1.972 ns late on ``clk`` and 0.717 and 0.820 ns on ``axi_clk``. At the crossing registers the offset is 0.105 to 0.233 ns from ``clk`` to ``axi_clk`` and -0.446 to -0.126 ns from ``axi_clk`` to ``clk`` at slow, and 0.037 to 0.097 ns and -0.176 to -0.051 ns at fast. The full lines are in ``build/clock_report/eco.slow.clock`` and ``eco.fast.clock`` of that run.
+The tables below were measured by ``scripts/clock_report.tcl`` on the final databases of run ``clean5``, by ``make eco-clock-report`` and ``make clock-report`` as parts of that run's ``make signoff``. Each corner was timed in a session of its own with the functional constraints and the flow's extraction of that corner, read before the constraints. The ECO build was timed with the late release's Liberty and extraction rules, and the frozen build with the kit's. The full lines are in ``build/clock_report/eco.slow.clock``, ``eco.fast.clock``, ``frozen.slow.clock`` and ``frozen.fast.clock``.
 
 Insertion delay runs from the rising edge at the clock port to the rising edge at a sink's clock pin. It leaves out the source latency, so the 0 to 0.5 ns window of ``axi_clk`` comes on top of its figures. Early figures are from the minimum analysis and late ones from the maximum analysis, with the constraints' on-chip variation derates of 0.95 and 1.05 on cells and nets. The sinks are the clock pins of the flip-flops and the scan lockup latch, of the clock gates, and of the SRAMs. Every SRAM is clocked by ``clk``. A clock gate's clock pin stands one branch above the flip-flops that it clocks, so it arrives earlier than they do. Skew is the latest sink of a clock less its earliest, over all its sinks, clock gates included. The offset at the crossing registers is the capturing register's insertion delay less the launching register's, over every pair of registers that a path joins from one clock to the other (scan data and scan enable pins left out), with both figures early or both late. A positive offset means that the capturing clock arrives later.
 
 The 6,295 register and SRAM clock pins found by the script are the 6,295 clock pins that sign-off counts in the functional mode.
 
-.. list-table:: Frozen build, the frozen database of run ``clean3`` (ns)
+.. list-table:: ECO build, run ``clean5`` (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Slow, early
+     - Slow, late
+     - Fast, early
+     - Fast, late
+     - Latest sink or widest pair, slow, late
+   * - ``clk`` insertion, 5,814 flip-flops and latches
+     - 1.858 to 2.874
+     - 2.108 to 3.217
+     - 0.801 to 1.291
+     - 0.915 to 1.457
+     - ``result.capture[83]$_DFF_P_/CLK``
+   * - ``clk`` insertion, 96 clock gates
+     - 1.103 to 1.921
+     - 1.246 to 2.157
+     - 0.495 to 0.805
+     - 0.565 to 0.912
+     - ``bank_channel[2].bank.key_gate.gate/CLK``
+   * - ``clk`` insertion, 9 SRAMs
+     - 2.130 to 2.572
+     - 2.393 to 2.883
+     - 0.891 to 1.117
+     - 1.009 to 1.264
+     - ``result.ram_0.memory/A_CLK``
+   * - ``clk`` skew
+     - 1.771
+     - 1.972
+     - 0.796
+     - 0.893
+     -
+   * - ``axi_clk`` insertion, 472 flip-flops
+     - 2.170 to 2.308
+     - 2.454 to 2.602
+     - 0.906 to 0.971
+     - 1.029 to 1.102
+     - ``registers.flow_register.byte_lane[1].lane_value[8]$_DFF_PN0_/CLK``
+   * - ``axi_clk`` insertion, 16 clock gates
+     - 1.591 to 1.879
+     - 1.782 to 2.106
+     - 0.663 to 0.788
+     - 0.745 to 0.887
+     - ``registers.flow_register.byte_lane[1].gate.gate/CLK``
+   * - ``axi_clk`` skew
+     - 0.717
+     - 0.820
+     - 0.308
+     - 0.357
+     -
+   * - Offset, ``clk`` to ``axi_clk``, 277 pairs of 159 and 57 registers
+     - 0.105 to 0.216
+     - 0.130 to 0.233
+     - 0.037 to 0.093
+     - 0.046 to 0.097
+     - ``engine.state[6]$_DFF_PN0_`` to ``s_axi_bresp[1]$_DFFE_PN0P_``
+   * - Offset, ``axi_clk`` to ``clk``, 614 pairs of 266 and 76 registers
+     - -0.401 to -0.126
+     - -0.446 to -0.159
+     - -0.160 to -0.051
+     - -0.176 to -0.065
+     - ``registers.entry[0].result[16]$_DFF_P_`` to ``engine.engine_write[16]$_DFF_P_``
+
+.. list-table:: Frozen build, run ``clean5`` (ns)
    :header-rows: 1
 
    * - Figure
@@ -235,7 +299,9 @@ The 6,295 register and SRAM clock pins found by the script are the 6,295 clock p
      - -0.185 to -0.072
      - ``registers.entry[2].result[2]$_DFF_P_`` to ``engine.engine_write[2]$_DFF_P_``
 
-At the crossing registers the ``axi_clk`` tree arrives later than the ``clk`` tree in every pair, by 0.129 to 0.466 ns at slow and 0.046 to 0.185 ns at fast in the frozen build. The window at the ports adds up to 0.5 ns to that. The typical corner was not measured by the script.
+At the crossing registers the ``axi_clk`` tree arrives later than the ``clk`` tree in every pair, by 0.105 to 0.446 ns at slow and 0.037 to 0.176 ns at fast in the ECO build, and by 0.129 to 0.466 ns and 0.046 to 0.185 ns in the frozen build. The window at the ports adds up to 0.5 ns to that. Every path between the two clocks is timed across the window and meets its setup and hold. The typical corner was not measured by the script.
+
+The clock stage pads the root of the ``axi_clk`` tree until its crossing registers' mean arrival at slow reaches that of the ``clk`` registers they trade data with, and it judges that on the placement's wire estimate. The same average was taken again, in OpenROAD sessions outside the scripts, on the databases of run ``clean3``, which run ``clean5`` rebuilt byte for byte. The mean arrival of the ``clk`` crossing registers falls from 2.347 ns on the estimate after the clock stage to 2.099 ns on the extracted routes before repair and 2.107 ns in the final database, while that of the ``axi_clk`` crossing registers falls only from 2.419 to 2.378 and 2.379 ns. The difference lies in the ``clk`` tree's long nets, whose delay the estimate overstates. On the path into ``engine.engine_write[2]``, for example, the ``clk`` port's net to the root buffer takes 0.103 ns against 0.187 ns estimated, and the clock gate ``engine.command_gate.gate``, at the end of a long leaf net, 0.297 ns against 0.485 ns, so that the register's clock arrives at 2.092 ns against 2.483 ns. The ``axi_clk`` side of that path runs through the padding buffers on short nets and arrives at 2.190 ns against 2.222 ns. The trees were left as signed off.
 
 Port timing
 -----------
@@ -289,9 +355,9 @@ Port timing
      - 0 and 10 ns
      - 0 and 10 ns
 
-Delays count from the mean clock arrival at the block's registers in each mode and corner, not from the clock port. Referred to the clock port, every input and output delay therefore moves later by that arrival. For example, a key input with its 4.2 ns delay may arrive up to 6.412 ns after the edge at the ``clk`` port at the slow corner of the frozen build. Sign-off of run ``clean3`` measured the mean arrivals below, and in the functional mode the figure of ``axi_clk`` includes half of the 0.5 ns window.
+Delays count from the mean clock arrival at the block's registers in each mode and corner, not from the clock port. Referred to the clock port, every input and output delay therefore moves later by that arrival. For example, a key input with its 4.2 ns delay may arrive up to 6.412 ns after the edge at the ``clk`` port at the slow corner of the frozen build. Sign-off of run ``clean5`` measured the mean arrivals below, and in the functional mode the figure of ``axi_clk`` includes half of the 0.5 ns window.
 
-.. list-table:: Mean clock arrival at the registers in run ``clean3`` (ns)
+.. list-table:: Mean clock arrival at the registers in run ``clean5`` (ns)
    :header-rows: 1
 
    * - Clock and mode
@@ -305,22 +371,22 @@ Delays count from the mean clock arrival at the block's registers in each mode a
      - 2.212
      - 1.400
      - 0.950
-     - 2.268
-     - 1.433
+     - 2.267
+     - 1.432
      - 0.970
    * - ``axi_clk``, ``func``
      - 2.616
      - 1.731
      - 1.246
-     - 2.644
-     - 1.746
+     - 2.645
+     - 1.747
      - 1.255
    * - ``axi_clk``, ``shift`` and ``capture``
      - 2.366
      - 1.481
      - 0.996
-     - 2.394
-     - 1.496
+     - 2.395
+     - 1.497
      - 1.005
 
 In the functional mode ``rst_n`` and ``axi_rst_n`` are asynchronous. The block bounds the paths from ``rst_n`` to 8.333 ns and those from ``axi_rst_n`` to 16.666 ns, one period of each reset's own clock, and checks no hold on them. ``scan_in`` and ``scan_out`` carry no functional timing, and ``scan_en`` and ``scan_mode`` are held constant in every mode (see Test). The constraints take the block's inputs as driven by ``sg13g2_buf_4`` cells and its clock ports by ``sg13g2_buf_8`` cells, and each output as loaded by 15 fF.
@@ -353,7 +419,7 @@ Test
      - 0
      - Both clock ports carry the 25 MHz test clock.
 
-The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 785 or 786 flip-flops each in the frozen build of run ``clean3``. Chain 5 carries every ``axi_clk`` flip-flop at its end, behind one lockup latch that passes it from ``clk`` to ``axi_clk``. In the test modes both resets act directly, bypassing their synchronisers. The tester's input and output timing is 10 ns against the 40 ns test period, from the mean clock arrival as above. In run ``clean3``, ``scripts/scan_shift.sh`` shifted through all eight chains of the frozen build's hand-off netlist and passed. The ECO build's chains were not simulated in that run, since ``make signoff`` shifts only the frozen build's chains.
+The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 785 or 786 flip-flops each in both builds of run ``clean5``. Chain 5 carries every ``axi_clk`` flip-flop at its end, behind one lockup latch that passes it from ``clk`` to ``axi_clk``. In the test modes both resets act directly, bypassing their synchronisers. The tester's input and output timing is 10 ns against the 40 ns test period, from the mean clock arrival as above. In run ``clean5``, ``scripts/scan_shift.sh`` shifted through all eight chains of the frozen build's hand-off netlist and passed. The ECO build's chains were not simulated in that run, since ``make signoff`` shifts only the frozen build's chains.
 
 Power
 -----
@@ -362,51 +428,36 @@ The block's supply pins are its TopMetal1 straps, ``VDD`` and ``VSS``. They run 
 
 The chip's TopMetal2 straps are expected to run east-west across the block with the straps of each net at most 100 um apart, and to join every TopMetal1 strap of their net where they cross it. The TopMetal2 straps are the chip's own, so the kit's rule TM2.bR applies to them over the block too. It asks for 5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for over 50 um.
 
-The static IR-drop limit of 3% per rail is shared between the block and the chip, since their drops add. The block's grid is sized for half of it, so the chip's own drop above the TopMetal1 pins may take the other 1.5%. Sign-off judged the block with ideal supplies at the points where TopMetal2 straps at a 100 um pitch (at y 50, 150 and so on up to 1550) cross the TopMetal1 straps, 1,236 points on each net. The committed list of points holds none on the easternmost ``VSS`` strap at x 2376.36, which both databases hold, so in both sign-off runs of ``clean3`` that strap was fed only through the grid below it.
+The static IR-drop limit of 3% per rail is shared between the block and the chip, since their drops add. The block's grid is sized for half of it, so the chip's own drop above the TopMetal1 pins may take the other 1.5%. Sign-off judged the block with ideal supplies at the points where TopMetal2 straps at a 100 um pitch (at y 50, 150 and so on up to 1550) cross the TopMetal1 straps, 1,236 points on each net. The committed list of points holds none on the easternmost ``VSS`` strap at x 2376.36, which both databases hold, so in both sign-off runs of ``clean5`` that strap was fed only through the grid below it.
 
 .. list-table:: Static IR drop
    :header-rows: 1
 
    * - Rail
-     - Frozen build, run ``clean3``
-     - ECO build, run ``clean3``
+     - Frozen build, run ``clean5``
+     - ECO build, run ``clean5``
    * - ``VDD``
      - 1.94 mV, 0.161%
-     - 1.98 mV, 0.165%
+     - 1.96 mV, 0.164%
    * - ``VSS``
      - 1.98 mV, 0.165%
-     - 2.05 mV, 0.171%
+     - 2.03 mV, 0.169%
 
-Sign-off computes the drop at the typical corner with the power of the workload run, which was 55.5 mW for the frozen build and 56.2 mW for the ECO build in run ``clean3``. Both builds stay well inside the block's 1.5% share.
+Sign-off computes the drop at the typical corner with the power of the workload run, which was 55.5 mW for the frozen build and 56.2 mW for the ECO build in run ``clean5``. Both builds stay well inside the block's 1.5% share.
 
 Keep-out
 --------
 
-The chip's process monitor, its ring oscillators and sense wiring, stands in a 200 x 200 um area at the block's north-east corner, x 2188.96 to 2388.96 and y 1392.64 to 1592.64. The block has no cells there and no shapes on Metal1 to Metal5 or TopMetal1. Its database holds a placement blockage and routing obstructions on those six layers over the area, and its TopMetal1 straps stop 1.64 um short of it. The chip may route its monitor wiring over that area on any of those layers. The LEF abstract written from the frozen database of run ``clean3`` covers the whole outline with obstructions on Metal1 to TopMetal1, the keep-out included, so a router that takes the abstract as it is keeps out of the area. The obstructions must be cut back there before the monitor wiring is routed against the abstract.
+The chip's process monitor, its ring oscillators and sense wiring, stands in a 200 x 200 um area at the block's north-east corner, x 2188.96 to 2388.96 and y 1392.64 to 1592.64. The block has no cells there and no shapes on Metal1 to Metal5 or TopMetal1. Its database holds a placement blockage and routing obstructions on those six layers over the area, and its TopMetal1 straps stop 1.64 um short of it. The chip may route its monitor wiring over that area on any of those layers. The LEF abstract of both builds of run ``clean5`` covers the whole outline with obstructions on Metal1 to TopMetal1, the keep-out included, so a router that takes the abstract as it is keeps out of the area. The obstructions must be cut back there before the monitor wiring is routed against the abstract.
 
 Density fill and checks
 -----------------------
 
-The block carries filler cells in its rows but no metal or via fill. Its DRC ran 862 rules of the kit's deck without the density rules, on both builds in run ``clean3``, and the SRAMs were taken as black boxes. Density fill over the block's area is therefore left to the chip, whose fill and density check run on the merged GDS. The block's LVS and antenna checks passed on both builds.
+The block carries filler cells in its rows but no metal or via fill. Its DRC ran 862 rules of the kit's deck without the density rules, on both builds in run ``clean5``, and the SRAMs were taken as black boxes. Density fill over the block's area is therefore left to the chip, whose fill and density check run on the merged GDS. The block's LVS and antenna checks passed on both builds.
 
 Late kit release
 ----------------
 
-The kit's late release bans the delay cells and the drive-1 buffer and inverter, and raises the capacitance per unit length of Metal2 to Metal5 by 10%. It is applied as an ECO on the frozen routed database, with the frozen RTL, scripts and database left as they are (run record "Late kit release ECO"). In run ``clean3``, ``make signoff`` made the ECO on the frozen database of the same run and signed it off under the release's views against the same limits. Setup was +0.086 ns and hold +0.060 ns, no banned instance was left, 2.03% of the standard cells were moved or added against the 5% allowed, and DRC, LVS and antenna were clean. The frozen check found no change to the ports, logic, clock tree, pins, pin order or outline. The macros, pins, outline and grid are those of the frozen build.
+The kit's late release bans the delay cells and the drive-1 buffer and inverter, and raises the capacitance per unit length of Metal2 to Metal5 by 10%. It is applied as an ECO on the frozen routed database, with the frozen RTL, scripts and database left as they are (run record "Late kit release ECO"). In run ``clean5``, ``make signoff`` made the ECO in three rounds on the frozen database of the same run and signed it off under the release's views against the same limits. Setup was +0.086 ns and hold +0.058 ns, no banned instance was left, 2.05% of the frozen cells were moved or added by sign-off's count against the 5% allowed, and DRC, LVS and antenna were clean. ``scripts/check_eco.tcl`` counted 2.16% with the antenna diodes. The frozen check found no change to the ports, logic, clock tree, pins, pin order or outline. The macros, pins, outline and grid are those of the frozen build.
 
-The ECO's sign-off gave SIGNOFF FAIL on a single check. The electrical check found one pin over the 300 fF capacitance limit at the slow corner in every mode:
-
-.. code-block:: text
-
-   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst chain.capture[109]$_DFF_P_/Q 311.2 fF (at most 300)
-
-The same pin loads 280 fF at typical and 248.8 fF at fast, within the limit. The run record "Clean sign-off run" gives the cause and the change to the ECO script that follows it. ``make signoff`` stops the ECO's part at that failure, so run ``clean3`` did not read back the ECO's views, measure its clock tree, or run its hold-buffer and floorplan checks.
-
-Commit 69c048e makes each ECO round upsize the drivers of nets within 15% of their capacitance limit before it repairs and routes. Run ``eco3`` is the ECO's three rounds and sign-off rerun with commit 69c048e on the frozen database of run ``clean3``, by ``make -o build/brownsea_cls/final.odb eco-signoff`` on a copy of that build. Its sign-off passed the electrical check and failed the antenna check on one net:
-
-.. code-block:: text
-
-   FAIL  antenna      0 of 1 items passed, 126 s
-           fail nets: 1 nets break an antenna rule: net9186 on Metal2 at bank_channel[0].bank.ram.memory/A_DIN[63] (ratio 432.79, at most 200.00)
-
-The ECO's own antenna report of its final database names the same net and ratio. Make ended with a termination signal (``Error 143``) while sign-off's DRC was still running, so run ``eco3`` gave no sign-off verdict and wrote no sign-off report. Its views were written but not read back, and its clock tree, hold buffers and floorplan were not checked. Commit dace6fc makes each ECO round buffer an SRAM input that the previous round's antenna report still names. Run ``eco4`` repeated the ECO with it on the same frozen database, and its sign-off, repeated as ``eco4_final`` once the stale pending row was removed, gave SIGNOFF PASS with setup +0.086 ns, hold +0.058 ns, 2.05% of the frozen cells moved or added, 56.2 mW and an IR drop of 0.169%. Its views were read back at the three corners, and its clock tree, hold buffers (5.33%) and floorplan were checked, all passing. The chip takes the ECO database of run ``eco4``.
+The ECO script took its present form after two failed sign-offs of earlier runs, one pin over the capacitance limit in run ``clean3`` and one net over the antenna ratio in run ``eco3``. The run record "Clean sign-off run" gives both, their causes and the changes that followed.

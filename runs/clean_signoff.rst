@@ -1,7 +1,7 @@
 Clean sign-off run
 ==================
 
-Sign-off runs ``full6`` and ``eco2`` passed on databases that were built stage by stage while the repair and ECO scripts changed between rounds. This record covers the first ``make signoff`` from a clean checkout, run ``clean1`` on commit ab79df9, and the change to timing that came before it.
+Sign-off runs ``full6`` and ``eco2`` passed on databases that were built stage by stage while the repair and ECO scripts changed between rounds. This record covers the runs of ``make signoff`` from a clean checkout, from ``clean1`` on commit ab79df9 to ``clean5`` on commit 111e3e8, the ECO reruns between them, and the change to timing that came before them. Run ``clean5`` passed both builds and their ``--release``.
 
 Hold correlation
 ----------------
@@ -134,6 +134,10 @@ The ECO's sign-off failed ``frozen`` and passed the other 28 checks: ``fail cloc
      - clean3's frozen database
      - none (eco4 failed only on the stale pending row)
      -
+   * - clean5, both builds and their ``--release``, commit 111e3e8
+     - clean5
+     - none
+     -
 
 Run clean3
 ----------
@@ -175,7 +179,7 @@ Worst paths and the flow beside sign-off
 
 The worst path of each mode at each corner of the frozen build in run ``clean3``, from sign-off's reports, and the flow's own figure on the same database (flow/lib/mode_timing.tcl, both corners in one session, the flow's extraction).
 
-.. list-table:: Frozen build, run clean3 (slack in ns)
+.. list-table:: Frozen build, run clean3, whose database run clean5 rebuilt byte for byte (slack in ns)
    :header-rows: 1
 
    * - Mode, corner, check
@@ -257,6 +261,93 @@ The worst path of each mode at each corner of the frozen build in run ``clean3``
 
 The flow reads the input and output hold paths at fast up to 5 ps better than sign-off and the slow hold 8 ps better, by the one reference pin of its two-corner session described above. Its hold margin of 0.06 ns covers that.
 
+Run clean5
+----------
+
+Run ``clean5`` is one uninterrupted ``make -j2 signoff SIGNOFF_FLAGS=--record CORES=6`` from a clean clone of commit 111e3e8, in a folder beside the locked limits, with ``build/`` linked to an empty cache folder and an empty ``HOME``. It started at 23:49 and make ended at 02:02, 2 h 13 min later. Since clean3 the ECO script had changed twice (69c048e, dace6fc), and the repair stage had come to name flow/lib/electrical.tcl among its inputs (111e3e8). The frozen flow's scripts were as in clean3.
+
+Every database of the frozen build, from the synthesized netlist to ``final.odb`` and ``final.def``, is byte for byte that of clean3, and the ECO's ``final.odb`` is byte for byte that of eco4. The views of both builds differ from those of clean3 and eco4 only in the date lines of the GDS and SPEF files. Sign-off's figures equal clean3's for the frozen build and eco4_final's for the ECO, the bench's simulation time aside, so ``--record`` rewrote ``runs/signoff.csv`` unchanged::
+
+    SIGNOFF PASS brownsea_cls: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS brownsea_cls_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The project's checks that ``make signoff`` runs passed on both builds: the four-state check (1,397 cycles), scan shift through the eight chains of 785 or 786 flops of the frozen build's netlist, hold buffers at 5.30% of cell area in the frozen build and 5.33% in the ECO build, the floorplan check with nothing failed on both, the abstract check, the read-back of every view at three corners on both, the clock report on both, and ``scripts/check_eco.tcl`` (2.16% of the frozen cells moved or added, 3,267 banned cells swapped). The planted cases of the view read-back, the abstract check, the clock report and the ECO check failed as they must.
+
+The planted cases of the scan shift, hold-buffer and floorplan checks are make targets outside ``make signoff``, and were run by make on the databases of run ``clean5`` after it ended. ``make hold-buffers-case`` and ``make check-floorplan-case`` failed their checks as they must (``FAIL hold_buffers 36618 hold cells ... 32.77% of cell area against 8%``, and each planted floorplan fault named). ``make scan-shift-case`` did not end. Its script, tests/cases/bad_chain.tcl, followed the chain from ``scan_in[3]`` through the last buffer that it met on each net, and on the final database a flop's output net also feeds repair buffers towards logic, so it walked into a branch without a scan input and looped there. It was stopped after 30 minutes. The script now searches every branch through buffers and delay cells and stops with an error when none reaches a scan input. With it, the case broke chain 3 at ``link[3].ingress.entries[8].word[1]`` and the check failed as it must::
+
+    scan_shift: chain 3 FAIL, scan_out does not repeat scan_in at any length up to 1500
+    scan_shift: FAIL, the chains hold 5499 flops and the netlist 6285
+
+``signoff run --release`` then ran on each configuration with the same databases, from the same clone, in folders of their own (``release_frozen`` and ``release_eco``). Both passed, with the record compared in each (22 of 22 items for the frozen build, 23 of 23 for the ECO)::
+
+    SIGNOFF PASS brownsea_cls: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS brownsea_cls_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The worst path of each mode at each corner of the frozen build is that of clean3 in the table above, slack for slack. The ECO build's, from sign-off's reports of run clean5, are below.
+
+.. list-table:: ECO build, run clean5 (slack in ns)
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Sign-off
+     - Start and end
+   * - func, slow, setup
+     - +0.086
+     - ``key2_valid`` to ``link[2].ingress.entries[3].gate.gate``
+   * - func, slow, hold
+     - +0.220
+     - ``slot_key[71]$_DFF_P_`` to ``chain.capture[64]$_DFF_P_``
+   * - func, typ, setup
+     - +1.629
+     - ``key3_valid`` to ``link[3].ingress.entries[8].gate.gate``
+   * - func, typ, hold
+     - +0.125
+     - ``link[2].ingress.entries[0].word[10]$_DFF_P_`` to ``link[2].ingress.entries[3].word[10]$_DFF_P_``
+   * - func, fast, setup
+     - +2.483
+     - ``key3_valid`` to ``link[3].ingress.entries[15].gate.gate``
+   * - func, fast, hold
+     - +0.058
+     - ``arbiter.grant_index[9]$_DFF_P_`` to ``bank_channel[1].bank.ram.memory``
+   * - shift, slow, setup
+     - +18.351
+     - ``scan_lockup_5`` to ``registers.write_address[4]$_DFF_P_``
+   * - shift, slow, hold
+     - +0.220
+     - ``slot_key[71]$_DFF_P_`` to ``chain.capture[64]$_DFF_P_``
+   * - shift, typ, setup
+     - +18.895
+     - ``scan_lockup_5`` to ``registers.write_address[4]$_DFF_P_``
+   * - shift, typ, hold
+     - +0.125
+     - ``link[2].ingress.entries[0].word[10]$_DFF_P_`` to ``link[2].ingress.entries[3].word[10]$_DFF_P_``
+   * - shift, fast, setup
+     - +19.222
+     - ``scan_lockup_5`` to ``registers.write_address[4]$_DFF_P_``
+   * - shift, fast, hold
+     - +0.058
+     - ``arbiter.grant_index[9]$_DFF_P_`` to ``bank_channel[1].bank.ram.memory``
+   * - capture, slow, setup
+     - +18.351
+     - ``scan_lockup_5`` to ``registers.write_address[4]$_DFF_P_``
+   * - capture, slow, hold
+     - +0.220
+     - ``slot_key[71]$_DFF_P_`` to ``chain.capture[64]$_DFF_P_``
+   * - capture, typ, setup
+     - +18.895
+     - ``scan_lockup_5`` to ``registers.write_address[4]$_DFF_P_``
+   * - capture, typ, hold
+     - +0.125
+     - ``link[2].ingress.entries[0].word[10]$_DFF_P_`` to ``link[2].ingress.entries[3].word[10]$_DFF_P_``
+   * - capture, fast, setup
+     - +19.222
+     - ``scan_lockup_5`` to ``registers.write_address[4]$_DFF_P_``
+   * - capture, fast, hold
+     - +0.058
+     - ``arbiter.grant_index[9]$_DFF_P_`` to ``bank_channel[1].bank.ram.memory``
+
+Compared with the frozen build, the ECO's worst setup at slow moves to the key inputs, and its worst hold at fast to an SRAM address pin, ``bank_channel[1].bank.ram.memory/A_ADDR[0]`` from ``arbiter.grant_index[9]``, at +0.058 ns. Shift and capture setup at slow have 68 ps less slack on the same path from the lockup latch. The cause of each move was not traced.
+
 Repeat of the repair rounds
 ---------------------------
 
@@ -265,4 +356,4 @@ Run ``repeat1`` copied clean1's ``route.odb`` into a second build folder and ran
 Not run
 -------
 
-Density rules were not run in DRC. The typical corner is not in the flow's own sessions. No ``make signoff`` from a clean clone has passed both builds in one run, and the ECO's ``--release`` was not run.
+Density rules were not run in DRC. The typical corner is not in the flow's own sessions. The ECO build's chains were not shifted in simulation, since ``make signoff`` shifts only the frozen build's netlist. The repeat of the repair rounds into a second folder was done on clean1's database (``repeat1``) and not again on clean5's, which is the same database.

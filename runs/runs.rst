@@ -188,5 +188,21 @@ Runs
      - not reported
      - 0 (DRC deck clean)
      - 729,510
+   * - clean clone of 111e3e8, make signoff, run clean5, frozen build (uninterrupted; the same database as clean3), and its ``--release``
+     - repair, GDS, sign-off, release
+     - +0.083
+     - 0
+     - +0.056
+     - 343 (allowed)
+     - 0 (DRC deck clean)
+     - 722,519
+   * - ECO in run clean5 (the same database as eco4), and its ``--release``
+     - ECO, GDS, sign-off, release
+     - +0.086
+     - 0
+     - +0.058
+     - not reported
+     - 0 (DRC deck clean)
+     - 729,510
 
 Setup is at the slow corner in func. Up to placement the clocks are ideal and hold is not timed. From the clock tree on, hold is the worst over the slow and fast corners, and the last row is sign-off's, on extracted parasitics.
