@@ -41,7 +41,7 @@ frozen-signoff: finish views
 	signoff run $(CONFIG) -j $(CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 	$(MAKE) xcheck scan-shift scan-shift-case hold-buffers hold-buffers-case check-floorplan-case power-sources-check \
 	  views-check views-check-case views-check-signoff-case check-abstract-case check-power-netlist-case \
-	  route-keepout route-keepout-case clock-report clock-report-case
+	  route-keepout route-keepout-case clock-report clock-report-case ties-check ties-check-case cell-kinds
 	openroad -exit -no_init -threads $(CORES) scripts/check_floorplan.tcl -db $(BUILD)/final.odb
 
 # Feed points for the IR check, committed since sign-off reads them with its configuration; rerun only

@@ -79,6 +79,10 @@ $(eval $(call scan_rules,eco-,$(ECO_BUILD),$(eco_openroad)))
 # the monitor in the keep-out against the ECO's abstract, read with the release's technology
 $(eval $(call route_rules,eco-,$(ECO_BUILD),ECO_KIT=$(ECO_KIT)))
 
+# the ECO's shared ties against the same limits, and its cells by kind
+$(eval $(call tie_rules,eco-,$(ECO_BUILD)))
+$(eval $(call kind_rules,eco-,$(ECO_BUILD),$(ECO_SIGNOFF)))
+
 # the ECO's own limits: no banned cell, macros, pins and grid in place, at most 5% of cells moved or added
 eco-check: $(ECO_BUILD)/final.odb scripts/check_eco.tcl
 	ECO_FROZEN=$(ECO_FROZEN) FLOW_DB=$< openroad -no_init -exit -threads $(ECO_THREADS) scripts/check_eco.tcl
@@ -100,4 +104,4 @@ eco-signoff: $(ECO_BUILD)/final.gds eco-check eco-check-case eco-views
 	openroad -no_init -exit -threads $(ECO_THREADS) -db $(ECO_BUILD)/final.odb scripts/check_hold_buffers.tcl
 	openroad -no_init -exit -threads $(ECO_THREADS) -db $(ECO_BUILD)/final.odb scripts/check_floorplan.tcl
 	$(MAKE) eco-views-check eco-clock-report eco-scan-shift eco-scan-shift-case eco-power-sources-check \
-	  eco-route-keepout eco-route-keepout-case
+	  eco-route-keepout eco-route-keepout-case eco-ties-check eco-ties-check-case eco-cell-kinds

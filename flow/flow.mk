@@ -41,7 +41,7 @@ $(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.v FORCE
 
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.odb FORCE
 	@$(flow_stamp) $@ $< $(flow_setup) flow/lib/load.tcl flow/lib/timing.tcl flow/lib/constraints.tcl \
-	  flow/lib/place.tcl flow/lib/scan.tcl $(flow_constraints) $(flow_views)
+	  flow/lib/place.tcl flow/lib/scan.tcl flow/lib/ties.tcl $(flow_constraints) $(flow_views)
 
 $(FLOW_BUILD)/clock.stamp: $(FLOW_BUILD)/place.odb FORCE
 	@$(flow_stamp) $@ $< $(flow_setup) flow/lib/load.tcl flow/lib/timing.tcl flow/lib/constraints.tcl \
@@ -319,66 +319,33 @@ hold-buffers-case: $(FLOW_BUILD)/final.odb tests/cases/bad_hold.tcl
 	! $(flow_openroad) scripts/check_hold_buffers.tcl -db $(FLOW_BUILD)/bad_hold.odb > $(FLOW_BUILD)/bad_hold.check 2>&1
 	@grep "FAIL hold_buffers" $(FLOW_BUILD)/bad_hold.check
 
-# Trial of the clk distribution planned for release 1.2, on the placed database at the clock stage
-# alone (run record "Release 1.2 trials"). The flow's own clock stage does not use it, and make
-# signoff does not run it. The case takes a clock pin off one flip-flop, which the measure must refuse.
-trial_build := build/trials/clock
-trial_inputs := $(wildcard flow/trials/clock/*.tcl) $(flow_setup) flow/lib/constraints.tcl flow/lib/timing.tcl $(flow_constraints)
-trial_openroad := openroad -no_init -exit -threads 4
-.PHONY: trial-clock trial-clock-groute trial-clock-case
+# Tie nets held to the Liberty's default fanout and capacitance, which the timer does not apply to a tie
+# pin, and the tie count to the release's target; the case overloads two tie nets and sets a tie on a
+# flip-flop. tie_rules PREFIX,BUILD gives the rules of one build.
+define tie_rules
+.PHONY: $(1)ties-check $(1)ties-check-case
+$(1)ties-check: $(2)/final.odb scripts/check_ties.tcl
+	FLOW_DB=$$< $(flow_openroad) scripts/check_ties.tcl > $(2)/ties.check 2>&1 || (tail -20 $(2)/ties.check; false)
+	@grep "^ties:\|^FAIL" $(2)/ties.check
 
-trial-clock: $(trial_build)/clock.repaired.odb
-	for corner in slow fast typical; do \
-	  for stage in clock clock.repaired; do \
-	    MEASURE_CORNER=$$corner MEASURE_DB=$(trial_build)/$$stage.odb $(trial_openroad) flow/trials/clock/measure.tcl \
-	      > $(trial_build)/$$stage.$$corner.measure 2>&1 || { tail -20 $(trial_build)/$$stage.$$corner.measure; exit 1; }; \
-	  done; \
-	done
-	@grep -h "^measure" $(trial_build)/*.measure
-
-$(trial_build)/clock.repaired.odb: $(FLOW_BUILD)/place.odb $(trial_inputs)
-	@mkdir -p $(trial_build)
-	TRIAL_BUILD=$(trial_build) TRIAL_INPUT=$< TRIAL_REPAIR=1 $(trial_openroad) flow/trials/clock/stage.tcl \
-	  > $(trial_build)/stage.log 2>&1 || (tail -20 $(trial_build)/stage.log; false)
-
-# the same figures on a global route with the flow's settings and the trunk's clock layers
-trial-clock-groute: $(trial_build)/clock.repaired.odb
-	for corner in slow fast; do \
-	  MEASURE_CORNER=$$corner MEASURE_DB=$< MEASURE_CLOCK_LAYERS=Metal4-Metal5 MEASURE_CONGESTION=$(trial_build)/groute.$$corner.congestion \
-	    $(trial_openroad) flow/trials/clock/measure_groute.tcl > $(trial_build)/groute.$$corner.measure 2>&1 \
-	    || { tail -20 $(trial_build)/groute.$$corner.measure; exit 1; }; \
-	done
-	@grep -h "^measure" $(trial_build)/groute.*.measure
-
-trial-clock-case: $(trial_build)/clock.repaired.odb tests/cases/bad_clock_pin.tcl
-	CASE_INPUT=$(trial_build)/clock.odb CASE_OUTPUT=$(trial_build)/bad_clock_pin.odb $(trial_openroad) tests/cases/bad_clock_pin.tcl \
-	  > $(trial_build)/bad_clock_pin.log 2>&1 || (tail -20 $(trial_build)/bad_clock_pin.log; false)
-	! MEASURE_CORNER=slow MEASURE_DB=$(trial_build)/bad_clock_pin.odb $(trial_openroad) flow/trials/clock/measure.tcl \
-	  > $(trial_build)/bad_clock_pin.measure 2>&1
-	grep "^Error: .*register clock pins are reached" $(trial_build)/bad_clock_pin.measure
-
-# Trial of tie cells shared by position, planned for release 1.2, on the placed database (run record
-# "Release 1.2 trials"). The check holds each tie net to the Liberty's fanout and capacitance and
-# the count to the release's target; the case overloads two tie nets and sets a tie on a flip-flop.
-ties_build := build/trials/ties
-ties_inputs := flow/trials/ties/share.tcl flow/trials/ties/ties.tcl $(flow_setup) flow/lib/load.tcl flow/lib/constraints.tcl \
-  flow/lib/timing.tcl $(flow_constraints)
-.PHONY: trial-ties trial-ties-case
-
-trial-ties: $(ties_build)/place.odb flow/trials/ties/check.tcl
-	FLOW_DB=$< $(flow_openroad) flow/trials/ties/check.tcl > $(ties_build)/ties.check 2>&1 || (tail -20 $(ties_build)/ties.check; false)
-	@grep "^ties:\|^ok\|^FAIL" $(ties_build)/ties.check
-
-$(ties_build)/place.odb: $(FLOW_BUILD)/place.odb $(ties_inputs)
-	@mkdir -p $(ties_build)
-	TRIAL_INPUT=$< TRIAL_OUTPUT=$@ $(flow_openroad) flow/trials/ties/share.tcl > $(ties_build)/share.log 2>&1 \
-	  || (tail -20 $(ties_build)/share.log; false)
-
-trial-ties-case: $(ties_build)/place.odb flow/trials/ties/check.tcl tests/cases/wide_tie.tcl
-	FLOW_DB=$< FLOW_BAD_DB=$(ties_build)/wide_tie.odb $(flow_openroad) tests/cases/wide_tie.tcl \
-	  > $(ties_build)/wide_tie.log 2>&1 || (tail -20 $(ties_build)/wide_tie.log; false)
-	! FLOW_DB=$(ties_build)/wide_tie.odb $(flow_openroad) flow/trials/ties/check.tcl > $(ties_build)/wide_tie.check 2>&1
+$(1)ties-check-case: $(2)/final.odb scripts/check_ties.tcl tests/cases/wide_tie.tcl
+	FLOW_DB=$$< FLOW_BAD_DB=$(2)/wide_tie.odb $(flow_openroad) tests/cases/wide_tie.tcl \
+	  > $(2)/wide_tie.log 2>&1 || (tail -20 $(2)/wide_tie.log; false)
+	! FLOW_DB=$(2)/wide_tie.odb $(flow_openroad) scripts/check_ties.tcl > $(2)/wide_tie.check 2>&1
 	@for item in fanout capacitance placement; do \
-	  grep -q "^FAIL $$item " $(ties_build)/wide_tie.check || { echo "the tie check missed $$item"; exit 1; }; \
+	  grep -q "^FAIL $$$$item " $(2)/wide_tie.check || { echo "the tie check missed $$$$item"; exit 1; }; \
 	done
-	@grep "^FAIL" $(ties_build)/wide_tie.check
+	@grep "^FAIL" $(2)/wide_tie.check
+endef
+$(eval $(call tie_rules,,$(FLOW_BUILD)))
+
+# Cells by kind on a build's final database, with sign-off's power of each instance summed by kind, so
+# after its power check has run. kind_rules PREFIX,BUILD,SIGNOFF gives the rules of one build.
+define kind_rules
+.PHONY: $(1)cell-kinds
+$(1)cell-kinds: $(2)/final.odb scripts/cell_kinds.tcl
+	POWER_TSV=$(3)/power/instances.tsv openroad -no_init -exit -threads 4 -db $$< scripts/cell_kinds.tcl \
+	  > $(2)/cell_kinds.log 2>&1 || (tail -20 $(2)/cell_kinds.log; false)
+	@grep "^cell_kinds" $(2)/cell_kinds.log
+endef
+$(eval $(call kind_rules,,$(FLOW_BUILD),$(FROZEN_SIGNOFF)))

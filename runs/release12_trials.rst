@@ -1,7 +1,7 @@
 Release 1.2 trials
 ==================
 
-Release 1.2 is to replace the tree builder's stock ``clk`` tree with a distribution designed for the floorplan, and to share the tie cells. The trials below built such a distribution at the clock stage alone, and shared the ties after placement, each on the placed database of release 1.0 (run ``clean5``, which release 1.1 rebuilt byte for byte). They were judged on the placement's wire estimate and on a global route. None of them went through repair on extracted routes or sign-off, so no target of release 1.2 is measured by them. The flow's stages are unchanged, and ``make signoff`` builds release 1.1.
+Release 1.2 is to replace the tree builder's stock ``clk`` tree with a distribution designed for the floorplan, and to share the tie cells. The trials below built such a distribution at the clock stage alone, and shared the ties after placement, each on the placed database of release 1.0 (run ``clean5``, which release 1.1 rebuilt byte for byte). They were judged on the placement's wire estimate and on a global route. None of them went through repair on extracted routes or sign-off, so no target of release 1.2 is measured by them. The flow's stages were unchanged while they ran. The structure recommended below and the tie step are now stages of the flow (run record "Release 1.2"), and the trial scripts and their make targets named here stand at commit 2773f52.
 
 The clock trial's scripts are flow/trials/clock/structure.tcl (the distribution, which would replace flow/brownsea_cls/clock.tcl), settings.tcl (its settings), stage.tcl (a copy of flow/lib/clock.tcl that sources them and repairs as the clock stage does) measure.tcl (the figures below, one corner a session) and measure_groute.tcl (the same on a global route). ``make trial-clock`` runs the structure that the second round recommends ("Channel branches on the global route", below) on ``build/brownsea_cls/place.odb`` into ``build/trials/clock`` and measures it, and ``make trial-clock-case`` shows that the measure refuses a database where one flip-flop has lost its clock pin's net. Every object is found by query (the clock ports, the SRAM master, the clock gates, the registers), and no instance name is typed in.
 

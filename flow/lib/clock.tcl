@@ -3,7 +3,7 @@ source flow/lib/constraints.tcl
 
 read_db $build/place.odb
 source flow/lib/timing.tcl
-set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock Metal2-[lindex $signal_layers end]
+set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock $clock_layers
 
 read_flow_constraints
 

@@ -51,3 +51,21 @@ proc read_flow_constraints {} {
   # by 0.5 ns that no offset at rst_n can take back; sign-off's shift mode times that one path.
   set_false_path -hold -from [get_ports rst_n] -to [get_clocks axi_clk]
 }
+
+# mean latency at slow of the registers that trade data with the other clock, without the divider's window
+proc crossing_latency {clock other} {
+  set far [all_registers -clock $other]
+  set near [concat [get_fanin -to [get_pins -of_objects $far -filter "direction == input"] -startpoints_only -only_cells -flat] \
+    [get_fanout -from [get_pins -of_objects $far -filter "direction == output"] -endpoints_only -only_cells -flat]]
+  set names [lsort -unique [lmap cell $near {get_full_name $cell}]]
+  set latencies [dict get [::clock_arrival::latencies] $clock]
+  set sum 0.0
+  set count 0
+  dict for {pin corners} $latencies {
+    if {[get_full_name [$pin instance]] in $names} {
+      set sum [expr {$sum + [dict get $corners slow]}]
+      incr count
+    }
+  }
+  return [list [expr {$count ? $sum / $count * 1e9 : 0.0}] $count]
+}

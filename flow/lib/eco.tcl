@@ -60,7 +60,7 @@ proc net_pins {} {
 }
 set before [net_pins]
 
-set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock Metal2-[lindex $signal_layers end]
+set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock $clock_layers
 foreach layer [array names route_adjustment] {
   set_global_routing_layer_adjustment $layer $route_adjustment($layer)
 }

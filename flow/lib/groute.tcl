@@ -8,7 +8,7 @@ read_flow_constraints
 set_dont_use $repair_dont_use
 
 # global route on the signal layers, each with its reserve
-set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock Metal2-[lindex $signal_layers end]
+set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock $clock_layers
 foreach layer [array names route_adjustment] {
   set_global_routing_layer_adjustment $layer $route_adjustment($layer)
 }

@@ -3,7 +3,7 @@ source flow/lib/constraints.tcl
 
 read_db $build/floorplan.odb
 source flow/lib/timing.tcl
-set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock Metal2-[lindex $signal_layers end]
+set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock $clock_layers
 read_constraints constraints/func.sdc
 check_constrained
 
@@ -39,6 +39,9 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design
 repair_tie_fanout -separation 5 [join $tie_high /]
 repair_tie_fanout -separation 5 [join $tie_low /]
+
+# ties shared by position, a few hundred where repair left one a load
+source flow/lib/ties.tcl
 
 # legal placement; the capture flops held firm beside the SRAM pins may have been upsized by repair,
 # and past a row's end, so they are legalised with the rest

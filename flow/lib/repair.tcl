@@ -7,7 +7,7 @@ set to $::env(FLOW_TO)
 read_db $build/$from.odb
 source flow/lib/timing.tcl
 set ::clock_tree_built 1
-set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock Metal2-[lindex $signal_layers end]
+set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock $clock_layers
 
 # The routed wires as extracted at the slow and fast corners, ahead of the constraints: the port
 # budgets count from the clock's mean arrival, which the SDC measures as it is read. Read before the
@@ -46,6 +46,53 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_use $repair_dont_use
+
+# The clock stage padded each other clock's root on a global route. On the extracted routes of the
+# first round, pads go or come until the clock is within clock_balance_ns of the main clock at the
+# crossing registers, each pad worth the chain's delay shared out; the new nets take no parasitics
+# until the next round's extraction.
+if {$from eq "route"} {
+  set clocks [lsort -command {apply {{a b} {expr {[get_property [get_clocks $a] period] < [get_property [get_clocks $b] period] ? -1 : 1}}}} \
+    [lmap clock [all_clocks] {get_name $clock}]]
+  set main_clock [lindex $clocks 0]
+  foreach clock [lrange $clocks 1 end] {
+    set_clock_latency -source 0.0 [get_clocks $clock]
+    lassign [crossing_latency $main_clock $clock] main_latency
+    lassign [crossing_latency $clock $main_clock] latency
+    set pads [lsort -dictionary [lmap inst [$block getInsts] {expr {[string match ${clock}_pad_* [$inst getName]] ? [$inst getName] : [continue]}}]]
+    set chain [expr {[llength $pads] ? ([get_property [get_pins ${clock}_trunk_root/A] arrival_max_rise] \
+      - [get_property [get_pins [lindex $pads 0]/A] arrival_max_rise]) / [llength $pads] : $pad_delay}]
+    set change [expr {abs($main_latency - $latency) > $clock_balance_ns ? round(($main_latency - $latency) / $chain) : 0}]
+    set change [expr {max($change, -[llength $pads])}]
+    puts [format "repair: crossing registers at slow, %s %.3f ns, %s %.3f ns, %d pads of %.3f ns, %+d" \
+      $main_clock $main_latency $clock $latency [llength $pads] $chain $change]
+    # remove_buffers stops on the routed nets here (GRT-0703), so a pad goes by hand, its nets' wires first
+    foreach name [expr {$change < 0 ? [lrange $pads end+[expr {$change + 1}] end] : {}}] {
+      set pad [$block findInst $name]
+      set input [[$pad findITerm A] getNet]
+      set output [[$pad findITerm X] getNet]
+      foreach net [list $input $output] {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      odb::dbInst_destroy $pad
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbNet_destroy $output
+    }
+    set root_net [[[$block findInst ${clock}_trunk_root] findITerm A] getNet]
+    for {set index 0} {$index < $change} {incr index} {
+      lassign [[[lindex [$root_net getITerms] 0] getInst] getLocation] x y
+      insert_buffer -net [$root_net getName] -buffer_cell $clock_pad_buffer -buffer_name ${clock}_pad_[expr {[llength $pads] + $index}] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+  }
+  read_flow_constraints
+}
 
 source flow/lib/electrical.tcl
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin

@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_flow_constraints
 
 # detailed route on the global route's guides
-set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock Metal2-[lindex $signal_layers end]
+set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock $clock_layers
 detailed_route -output_drc $build/route.drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/route.antenna.rpt
 global_connect

@@ -3,7 +3,7 @@ source flow/lib/constraints.tcl
 
 read_db $::env(FLOW_DB)
 source flow/lib/timing.tcl
-set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock Metal2-[lindex $signal_layers end]
+set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock $clock_layers
 read_constraints constraints/func.sdc
 estimate_parasitics -placement
 set block [ord::get_db_block]
