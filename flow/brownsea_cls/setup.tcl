@@ -133,7 +133,6 @@ set clock_balance_ns 0.05
 # so repair leaves them out and hold takes drive-2 buffers
 set repair_dont_use {sg13g2_buf_1 sg13g2_inv_1}
 set setup_margin 0.05
-set hold_margin 0.03
 
 # routing: Metal2 crowds first, so it keeps the most in reserve
 set route_adjustment(Metal2) 0.5
@@ -157,6 +156,10 @@ set capacitance_scale(fast) 0.88
 set routed_slew_margin 10
 set routed_cap_margin 10
 set routed_setup_margin 0.05
-set routed_hold_margin 0.06
+# On the flow's extraction no worst slack of release 1.0 read more than 7 ps above sign-off's, in any
+# corner or mode (record "Hand-off views"), so the routed repair keeps 30 ps of hold. The ECO keeps
+# release 1.0's 60 ps, since it is timed with the late release's Liberty and capacitance.
+set routed_hold_margin 0.03
+set eco_hold_margin 0.06
 set electrical_buffer sg13g2_buf_8
 set antenna_rounds 3

@@ -4,6 +4,9 @@ source flow/lib/constraints.tcl
 read_db $build/place.odb
 source flow/lib/timing.tcl
 set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock $clock_layers
+# Clock nets above the leaves route on Metal4 and Metal5, so the estimate takes Metal4's wire for every
+# clock net; the leaves, under 100 um, lose about 10 ps by it.
+set_wire_rc -clock -resistance 6.31e-4 -capacitance [expr {1.12 * 1.66e-4}]
 
 read_flow_constraints
 
@@ -22,11 +25,12 @@ puts "clock: before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# repair at slow and fast
+# Repair at slow and fast. Hold waits for the extracted routes: on this estimate the clock stage's hold
+# repair gave 1,889 buffers and the routes then asked for 464 more (run r12), where repair on the
+# routes alone gave 2,020 (run r12b).
 set_dont_use $repair_dont_use
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

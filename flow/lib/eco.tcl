@@ -187,7 +187,7 @@ foreach pin $antenna_pins {
 puts "eco: [llength $antenna_pins] SRAM pins buffered for the antenna rule: $antenna_pins"
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
 repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_gate_cloning -max_buffer_percent [buffer_percent 0.5]
-repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent [buffer_percent 1.0]
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent [buffer_percent 1.0]
 step_done repair
 
 # Sign-off holds clock pins to 150 ps at typical, and the release's capacitance lifts the leaves:

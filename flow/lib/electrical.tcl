@@ -5,7 +5,47 @@ utl::redirectStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set violators [utl::redirectStringEnd]
 set db [ord::get_db]
-set drivers {}
+
+# Drivers within the capacitance margin count too: repair_design left a flip-flop's net at 297 fF against
+# its 300 fF limit, which the next round's routes took to 300.3 fF (run r12). Each cell's limit is the
+# least max_capacitance of its pins in the slow Liberty, or the library's default.
+set file [open [lindex $liberty(slow) 0]]
+set text [read $file]
+close $file
+if {![regexp {default_max_capacitance\s*:\s*([\d.]+)} $text -> default_limit]} {
+  error "electrical: no default_max_capacitance in [lindex $liberty(slow) 0]"
+}
+set cell_limits {}
+set cell_starts {}
+foreach chunk [regexp -all -inline -indices {\n\s*cell\s*\(\s*"?\w+"?\s*\)} $text] {
+  lassign $chunk start end
+  regexp {cell\s*\(\s*"?(\w+)"?\s*\)} [string range $text $start $end] -> cell
+  lappend cell_starts [list $start $cell]
+}
+foreach this $cell_starts next [concat [lrange $cell_starts 1 end] [list [list [string length $text] {}]]] {
+  set body [string range $text [lindex $this 0] [lindex $next 0]]
+  set limits [lmap {match value} [regexp -all -inline {max_capacitance\s*:\s*([\d.]+)} $body] {set value}]
+  dict set cell_limits [lindex $this 1] [expr {[llength $limits] ? [tcl::mathfunc::min {*}$limits] : $default_limit}]
+}
+set near {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set cell [[[$driver getInst] getMaster] getName]
+  set limit [expr {[dict exists $cell_limits $cell] ? [dict get $cell_limits $cell] : $default_limit}]
+  set capacitance 0.0
+  foreach scene [sta::scenes] {
+    set capacitance [expr {max($capacitance, 1e12 * [[get_nets [$net getName]] capacitance $scene max])}]
+  }
+  if {$capacitance > $limit * (1.0 - $routed_cap_margin / 100.0)} {
+    lappend near $driver
+  }
+}
+puts "electrical: [llength $near] drivers within ${routed_cap_margin}% of their capacitance limit"
+set drivers $near
+
 foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)\s*$} $violators] {
   set slash [string last / $name]
   set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
