@@ -44,6 +44,36 @@ foreach net [$block getNets] {
   }
 }
 puts "electrical: [llength $near] drivers within ${routed_cap_margin}% of their capacitance limit"
+
+# The same for the SRAM inputs' slew, whose slow Liberty limit of 0.5952 ns binds, against the least
+# max_transition of that Liberty: sign-off run clean7 failed one A_DIN pin at 0.6205 ns after the last
+# round's routes.
+set file [open [lindex $liberty(slow) 1]]
+set text [read $file]
+close $file
+set limits [lmap {match value} [regexp -all -inline {max_transition\s*:\s*"?([\d.]+)"?} $text] {set value}]
+if {![llength $limits]} {
+  error "electrical: no max_transition in [lindex $liberty(slow) 1]"
+}
+set macro_slew_limit [tcl::mathfunc::min {*}$limits]
+set slow_pins 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {$slew > $macro_slew_limit * (1.0 - $routed_slew_margin / 100.0)} {
+      lappend near [$net getFirstOutput]
+      incr slow_pins
+    }
+  }
+}
+puts "electrical: $slow_pins SRAM pins within ${routed_slew_margin}% of their slew limit of $macro_slew_limit ns"
 set drivers $near
 
 foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)\s*$} $violators] {
