@@ -3,9 +3,9 @@ Brownsea-CLS integration notes
 
 Brownsea-CLS is delivered as a hard block for flat placement in the line-card chip. Its outline is 2388.96 x 1592.64 um, and every coordinate below is in um from the south-west corner of that outline, in the block's own orientation. This document states what the chip must provide at the block's boundary and what it may assume about the block.
 
-Two builds are handed over, both from run ``clean6``, one ``make signoff`` from a clean clone of commit 5f00967, which is release 1.1. The frozen build is the routed database that this run built and signed off. The ECO build is the late release ECO that the same run made on that frozen database. The chip is made with the late release, so chip integration takes the ECO build, and the frozen build's views and records are kept beside it for reference. Both builds passed sign-off in run ``clean6`` and passed ``signoff run --release`` on its databases. Both databases are byte for byte those of release 1.0, built by run ``clean5`` from commit 111e3e8, so the figures measured on run ``clean5``'s databases hold for release 1.1 unchanged. Release 1.1 changes the LEF abstract at the keep-out and the feed points of the drop analysis, and adds checks of the views. Every figure below is from run ``clean6`` unless another run is named.
+Two builds are handed over, both from run ``clean8``, one ``make signoff`` from a clean clone of commit 115ea1e, which is release 1.2. The frozen build is the routed database that this run built and signed off. The ECO build is the late release ECO that the same run made on that frozen database. The chip is made with the late release, so chip integration takes the ECO build, and the frozen build's views and records are kept beside it for reference. Both builds passed sign-off in run ``clean8`` and passed ``signoff run --release`` on its databases. Release 1.2 keeps release 1.0's RTL, outline, pins, macros and grid, and replaces the clock trees, the tie cells and the hold repair (run record "Release 1.2"). Every figure below is from run ``clean8`` unless another run is named.
 
-Sign-off of the frozen build now reads the kit's own Liberty (revision 0.1.4) for the standard cells, where the earlier run ``full6`` took an older copy (run record "Clean sign-off run").
+Sign-off of the frozen build reads the kit's own Liberty (revision 0.1.4) for the standard cells (run record "Clean sign-off run").
 
 Hand-off views
 --------------
@@ -165,13 +165,13 @@ In the test modes both clock ports carry the test clock, and the constraints tak
 Clock tree figures
 ~~~~~~~~~~~~~~~~~~
 
-The tables below were measured by ``scripts/clock_report.tcl`` on the final databases of run ``clean5``, by ``make eco-clock-report`` and ``make clock-report`` as parts of that run's ``make signoff``. Run ``clean6`` repeated both reports on the same databases, and every line of them is clean5's. Each corner was timed in a session of its own with the functional constraints and the flow's extraction of that corner, read before the constraints. The ECO build was timed with the late release's Liberty and extraction rules, and the frozen build with the kit's. The full lines are in ``build/clock_report/eco.slow.clock``, ``eco.fast.clock``, ``frozen.slow.clock`` and ``frozen.fast.clock``.
+The tables below were measured by ``scripts/clock_report.tcl`` on the final databases of run ``clean8``, by ``make eco-clock-report`` and ``make clock-report`` as parts of that run's ``make signoff``, and written out by ``scripts/clock_tables.py`` from those reports. Each corner was timed in a session of its own with the functional constraints and the flow's extraction of that corner, read before the constraints. The ECO build was timed with the late release's Liberty and extraction rules, and the frozen build with the kit's. The full lines are in ``build/clock_report/eco.slow.clock``, ``eco.fast.clock``, ``frozen.slow.clock`` and ``frozen.fast.clock``.
 
 Insertion delay runs from the rising edge at the clock port to the rising edge at a sink's clock pin. It leaves out the source latency, so the 0 to 0.5 ns window of ``axi_clk`` comes on top of its figures. Early figures are from the minimum analysis and late ones from the maximum analysis, with the constraints' on-chip variation derates of 0.95 and 1.05 on cells and nets. The sinks are the clock pins of the flip-flops and the scan lockup latch, of the clock gates, and of the SRAMs. Every SRAM is clocked by ``clk``. A clock gate's clock pin stands one branch above the flip-flops that it clocks, so it arrives earlier than they do. Skew is the latest sink of a clock less its earliest, over all its sinks, clock gates included. The offset at the crossing registers is the capturing register's insertion delay less the launching register's, over every pair of registers that a path joins from one clock to the other (scan data and scan enable pins left out), with both figures early or both late. A positive offset means that the capturing clock arrives later.
 
 The 6,295 register and SRAM clock pins found by the script are the 6,295 clock pins that sign-off counts in the functional mode.
 
-.. list-table:: ECO build, run ``clean5`` (ns)
+.. list-table:: ECO build, run clean8 (ns)
    :header-rows: 1
 
    * - Figure
@@ -181,61 +181,61 @@ The 6,295 register and SRAM clock pins found by the script are the 6,295 clock p
      - Fast, late
      - Latest sink or widest pair, slow, late
    * - ``clk`` insertion, 5,814 flip-flops and latches
-     - 1.858 to 2.874
-     - 2.108 to 3.217
-     - 0.801 to 1.291
-     - 0.915 to 1.457
-     - ``result.capture[83]$_DFF_P_/CLK``
+     - 1.490 to 1.756
+     - 1.680 to 1.983
+     - 0.636 to 0.779
+     - 0.725 to 0.896
+     - ``engine.returned_node2[3]$_DFF_P_/CLK``
    * - ``clk`` insertion, 96 clock gates
-     - 1.103 to 1.921
-     - 1.246 to 2.157
-     - 0.495 to 0.805
-     - 0.565 to 0.912
-     - ``bank_channel[2].bank.key_gate.gate/CLK``
+     - 0.928 to 1.106
+     - 1.044 to 1.245
+     - 0.403 to 0.508
+     - 0.459 to 0.581
+     - ``bank_channel[4].bank.key_gate.gate/CLK``
    * - ``clk`` insertion, 9 SRAMs
-     - 2.130 to 2.572
-     - 2.393 to 2.883
-     - 0.891 to 1.117
-     - 1.009 to 1.264
-     - ``result.ram_0.memory/A_CLK``
+     - 1.297 to 1.471
+     - 1.455 to 1.648
+     - 0.577 to 0.653
+     - 0.655 to 0.739
+     - ``chain.copy_a.memory/A_CLK``
    * - ``clk`` skew
-     - 1.771
-     - 1.972
-     - 0.796
-     - 0.893
+     - 0.827
+     - 0.938
+     - 0.376
+     - 0.437
      -
    * - ``axi_clk`` insertion, 472 flip-flops
-     - 2.170 to 2.308
-     - 2.454 to 2.602
-     - 0.906 to 0.971
-     - 1.029 to 1.102
-     - ``registers.flow_register.byte_lane[1].lane_value[8]$_DFF_PN0_/CLK``
+     - 1.494 to 1.630
+     - 1.680 to 1.830
+     - 0.632 to 0.686
+     - 0.717 to 0.777
+     - ``registers.key_register.byte_lane[2].lane_value[19]$_DFF_PN0_/CLK``
    * - ``axi_clk`` insertion, 16 clock gates
-     - 1.591 to 1.879
-     - 1.782 to 2.106
-     - 0.663 to 0.788
-     - 0.745 to 0.887
-     - ``registers.flow_register.byte_lane[1].gate.gate/CLK``
+     - 0.904 to 1.222
+     - 1.012 to 1.372
+     - 0.390 to 0.515
+     - 0.441 to 0.583
+     - ``registers.key_register.byte_lane[2].gate.gate/CLK``
    * - ``axi_clk`` skew
-     - 0.717
-     - 0.820
-     - 0.308
-     - 0.357
+     - 0.726
+     - 0.817
+     - 0.296
+     - 0.336
      -
    * - Offset, ``clk`` to ``axi_clk``, 277 pairs of 159 and 57 registers
-     - 0.105 to 0.216
-     - 0.130 to 0.233
-     - 0.037 to 0.093
-     - 0.046 to 0.097
-     - ``engine.state[6]$_DFF_PN0_`` to ``s_axi_bresp[1]$_DFFE_PN0P_``
+     - -0.090 to 0.082
+     - -0.110 to 0.093
+     - -0.051 to 0.018
+     - -0.065 to 0.020
+     - ``egress.miss_count[20]$_DFFE_PN0P_`` to ``s_axi_rdata[20]$_SDFF_PN0_``
    * - Offset, ``axi_clk`` to ``clk``, 614 pairs of 266 and 76 registers
-     - -0.401 to -0.126
-     - -0.446 to -0.159
-     - -0.160 to -0.051
-     - -0.176 to -0.065
-     - ``registers.entry[0].result[16]$_DFF_P_`` to ``engine.engine_write[16]$_DFF_P_``
+     - -0.071 to 0.101
+     - -0.079 to 0.118
+     - -0.028 to 0.052
+     - -0.030 to 0.065
+     - ``registers.taken[0]$_DFF_PN0_`` to ``arbiter.engine_key[2]$_DFF_P_``
 
-.. list-table:: Frozen build, run ``clean5`` (ns)
+.. list-table:: Frozen build, run clean8 (ns)
    :header-rows: 1
 
    * - Figure
@@ -245,63 +245,65 @@ The 6,295 register and SRAM clock pins found by the script are the 6,295 clock p
      - Fast, late
      - Latest sink or widest pair, slow, late
    * - ``clk`` insertion, 5,814 flip-flops and latches
-     - 1.792 to 2.768
-     - 2.036 to 3.101
-     - 0.775 to 1.246
-     - 0.892 to 1.407
-     - ``result.capture[83]$_DFF_P_/CLK``
+     - 1.441 to 1.711
+     - 1.621 to 1.933
+     - 0.621 to 0.758
+     - 0.707 to 0.874
+     - ``engine.returned_node2[3]$_DFF_P_/CLK``
    * - ``clk`` insertion, 96 clock gates
-     - 1.049 to 1.889
-     - 1.185 to 2.121
-     - 0.472 to 0.794
-     - 0.540 to 0.900
-     - ``bank_channel[2].bank.key_gate.gate/CLK``
+     - 0.902 to 1.075
+     - 1.015 to 1.213
+     - 0.392 to 0.487
+     - 0.447 to 0.558
+     - ``bank_channel[4].bank.key_gate.gate/CLK``
    * - ``clk`` insertion, 9 SRAMs
-     - 2.064 to 2.513
-     - 2.319 to 2.818
-     - 0.868 to 1.093
-     - 0.984 to 1.238
-     - ``result.ram_0.memory/A_CLK``
+     - 1.244 to 1.427
+     - 1.395 to 1.599
+     - 0.553 to 0.629
+     - 0.629 to 0.713
+     - ``chain.copy_a.memory/A_CLK``
    * - ``clk`` skew
-     - 1.720
-     - 1.915
-     - 0.774
-     - 0.867
+     - 0.809
+     - 0.918
+     - 0.366
+     - 0.426
      -
    * - ``axi_clk`` insertion, 472 flip-flops
-     - 2.145 to 2.289
-     - 2.423 to 2.582
-     - 0.897 to 0.964
-     - 1.019 to 1.096
-     - ``registers.flow_register.byte_lane[1].lane_value[8]$_DFF_PN0_/CLK``
+     - 1.475 to 1.600
+     - 1.659 to 1.798
+     - 0.623 to 0.675
+     - 0.706 to 0.767
+     - ``registers.entry[1].result[0]$_DFF_P_/CLK``
    * - ``axi_clk`` insertion, 16 clock gates
-     - 1.571 to 1.858
-     - 1.761 to 2.083
-     - 0.656 to 0.781
-     - 0.739 to 0.881
-     - ``registers.flow_register.byte_lane[1].gate.gate/CLK``
+     - 0.893 to 1.196
+     - 1.000 to 1.343
+     - 0.386 to 0.506
+     - 0.436 to 0.573
+     - ``registers.key_register.byte_lane[2].gate.gate/CLK``
    * - ``axi_clk`` skew
-     - 0.718
-     - 0.821
-     - 0.309
-     - 0.357
+     - 0.707
+     - 0.798
+     - 0.289
+     - 0.331
      -
    * - Offset, ``clk`` to ``axi_clk``, 277 pairs of 159 and 57 registers
-     - 0.129 to 0.239
-     - 0.158 to 0.260
-     - 0.046 to 0.102
-     - 0.056 to 0.108
-     - ``engine.state[6]$_DFF_PN0_`` to ``s_axi_bresp[1]$_DFFE_PN0P_``
+     - -0.079 to 0.079
+     - -0.097 to 0.091
+     - -0.046 to 0.019
+     - -0.059 to 0.021
+     - ``egress.miss_count[20]$_DFFE_PN0P_`` to ``s_axi_rdata[20]$_SDFF_PN0_``
    * - Offset, ``axi_clk`` to ``clk``, 614 pairs of 266 and 76 registers
-     - -0.419 to -0.142
-     - -0.466 to -0.176
-     - -0.167 to -0.057
-     - -0.185 to -0.072
-     - ``registers.entry[2].result[2]$_DFF_P_`` to ``engine.engine_write[2]$_DFF_P_``
+     - -0.084 to 0.086
+     - -0.094 to 0.101
+     - -0.034 to 0.047
+     - -0.036 to 0.060
+     - ``registers.taken[0]$_DFF_PN0_`` to ``arbiter.engine_key[2]$_DFF_P_``
 
-At the crossing registers the ``axi_clk`` tree arrives later than the ``clk`` tree in every pair, by 0.105 to 0.446 ns at slow and 0.037 to 0.176 ns at fast in the ECO build, and by 0.129 to 0.466 ns and 0.046 to 0.185 ns in the frozen build. The window at the ports adds up to 0.5 ns to that. Every path between the two clocks is timed across the window and meets its setup and hold. The typical corner was not measured by the script.
+At the crossing registers the two trees now meet within about 0.12 ns in both directions. At slow, late, the ``axi_clk`` register arrives from 0.110 ns before to 0.093 ns after the ``clk`` register that launches into it, and the ``clk`` register from 0.079 ns before to 0.118 ns after the ``axi_clk`` register that launches into it, in the ECO build. Release 1.0's ``axi_clk`` tree came 0.11 to 0.45 ns after the ``clk`` tree in every pair. The window at the ports adds up to 0.5 ns on the ``axi_clk`` side. Every path between the two clocks is timed across the window and meets its setup and hold. The typical corner was not measured by the script.
 
-The clock stage pads the root of the ``axi_clk`` tree until its crossing registers' mean arrival at slow reaches that of the ``clk`` registers they trade data with, and it judges that on the placement's wire estimate. The same average was taken again, in OpenROAD sessions outside the scripts, on the databases of run ``clean3``, which run ``clean5`` rebuilt byte for byte. The mean arrival of the ``clk`` crossing registers falls from 2.347 ns on the estimate after the clock stage to 2.099 ns on the extracted routes before repair and 2.107 ns in the final database, while that of the ``axi_clk`` crossing registers falls only from 2.419 to 2.378 and 2.379 ns. The difference lies in the ``clk`` tree's long nets, whose delay the estimate overstates. On the path into ``engine.engine_write[2]``, for example, the ``clk`` port's net to the root buffer takes 0.103 ns against 0.187 ns estimated, and the clock gate ``engine.command_gate.gate``, at the end of a long leaf net, 0.297 ns against 0.485 ns, so that the register's clock arrives at 2.092 ns against 2.483 ns. The ``axi_clk`` side of that path runs through the padding buffers on short nets and arrives at 2.190 ns against 2.222 ns. The trees were left as signed off.
+The clock stage pads the root of the ``axi_clk`` tree until its crossing registers' mean arrival at slow comes within 50 ps of that of the ``clk`` registers they trade data with, judged on a global route. It took six pads, and the two means stood at 1.772 and 1.736 ns. On the extracted routes of the first routed round they read 1.737 and 1.626 ns, the ``clk`` side 0.11 ns earlier than on the global route, and that round took one pad out (``repair1.log`` of run ``clean8``).
+
+The SRAM clock pins arrive ahead of the flip-flops on purpose. The clock script lets each channel's two SRAMs lead the registers' balance point by about 0.2 ns at slow, which gives that time to the read path into the capture flops and takes it from the address setup, which has about 5 ns to spare. In the ECO build they arrive at 1.455 to 1.648 ns at slow, late, 0.08 to 0.27 ns ahead of the flip-flops' mean arrival of 1.723 ns measured by sign-off.
 
 Port timing
 -----------
@@ -355,9 +357,9 @@ Port timing
      - 0 and 10 ns
      - 0 and 10 ns
 
-Delays count from the mean clock arrival at the block's registers in each mode and corner, not from the clock port. Referred to the clock port, every input and output delay therefore moves later by that arrival. For example, a key input with its 4.2 ns delay may arrive up to 6.412 ns after the edge at the ``clk`` port at the slow corner of the frozen build. Sign-off of run ``clean5`` measured the mean arrivals below, and in the functional mode the figure of ``axi_clk`` includes half of the 0.5 ns window.
+Delays count from the mean clock arrival at the block's registers in each mode and corner, not from the clock port. Referred to the clock port, every input and output delay therefore moves later by that arrival. For example, a key input with its 4.2 ns delay may arrive up to 5.878 ns after the edge at the ``clk`` port at the slow corner of the frozen build. Sign-off of run ``clean8`` measured the mean arrivals below, and in the functional mode the figure of ``axi_clk`` includes half of the 0.5 ns window.
 
-.. list-table:: Mean clock arrival at the registers in run ``clean5`` (ns)
+.. list-table:: Mean clock arrival at the registers in run ``clean8`` (ns)
    :header-rows: 1
 
    * - Clock and mode
@@ -368,26 +370,26 @@ Delays count from the mean clock arrival at the block's registers in each mode a
      - ECO, typical
      - ECO, fast
    * - ``clk``, every mode
-     - 2.212
-     - 1.400
-     - 0.950
-     - 2.267
-     - 1.432
-     - 0.970
+     - 1.678
+     - 1.077
+     - 0.736
+     - 1.723
+     - 1.105
+     - 0.754
    * - ``axi_clk``, ``func``
-     - 2.616
-     - 1.731
-     - 1.246
-     - 2.645
-     - 1.747
-     - 1.255
+     - 1.872
+     - 1.268
+     - 0.940
+     - 1.899
+     - 1.284
+     - 0.949
    * - ``axi_clk``, ``shift`` and ``capture``
-     - 2.366
-     - 1.481
-     - 0.996
-     - 2.395
-     - 1.497
-     - 1.005
+     - 1.622
+     - 1.018
+     - 0.690
+     - 1.649
+     - 1.034
+     - 0.699
 
 In the functional mode ``rst_n`` and ``axi_rst_n`` are asynchronous. The block bounds the paths from ``rst_n`` to 8.333 ns and those from ``axi_rst_n`` to 16.666 ns, one period of each reset's own clock, and checks no hold on them. ``scan_in`` and ``scan_out`` carry no functional timing, and ``scan_en`` and ``scan_mode`` are held constant in every mode (see Test). The constraints take the block's inputs as driven by ``sg13g2_buf_4`` cells and its clock ports by ``sg13g2_buf_8`` cells, and each output as loaded by 15 fF.
 
@@ -419,7 +421,7 @@ Test
      - 0
      - Both clock ports carry the 25 MHz test clock.
 
-The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 785 or 786 flip-flops each in both builds of run ``clean6``. Chain 5 carries every ``axi_clk`` flip-flop at its end, behind one lockup latch that passes it from ``clk`` to ``axi_clk``. In the test modes both resets act directly, bypassing their synchronisers. The tester's input and output timing is 10 ns against the 40 ns test period, from the mean clock arrival as above. In run ``clean6``, ``scripts/scan_shift.sh`` shifted through all eight chains of the hand-off netlist of each build and passed, 6,285 flip-flops in each. The ECO build's netlist is the one that the chip takes, and its ECO swapped 3,267 cells, among them buffers on scan paths.
+The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 785 or 786 flip-flops each in both builds of run ``clean8``. Chain 5 carries every ``axi_clk`` flip-flop at its end, behind one lockup latch that passes it from ``clk`` to ``axi_clk``. In the test modes both resets act directly, bypassing their synchronisers. The tester's input and output timing is 10 ns against the 40 ns test period, from the mean clock arrival as above. In run ``clean8``, ``scripts/scan_shift.sh`` shifted through all eight chains of the hand-off netlist of each build and passed, 6,285 flip-flops in each. The ECO build's netlist is the one that the chip takes, and its ECO swapped 3,138 cells, among them buffers on scan paths.
 
 Power
 -----
@@ -434,16 +436,16 @@ The static IR-drop limit of 3% per rail is shared between the block and the chip
    :header-rows: 1
 
    * - Rail
-     - Frozen build, run ``clean6``
-     - ECO build, run ``clean6``
+     - Frozen build, run ``clean8``
+     - ECO build, run ``clean8``
    * - ``VDD``
-     - 1.94 mV, 0.161%
-     - 1.96 mV, 0.164%
+     - 1.11 mV, 0.092%
+     - 1.16 mV, 0.097%
    * - ``VSS``
-     - 1.98 mV, 0.165%
-     - 2.03 mV, 0.169%
+     - 1.43 mV, 0.119%
+     - 1.43 mV, 0.119%
 
-Sign-off computes the drop at the typical corner with the power of the workload run, which was 55.5 mW for the frozen build and 56.2 mW for the ECO build in run ``clean6``. Both builds stay well inside the block's 1.5% share. The worst drop on each rail stands near x 480, y 795 and did not move with the added feed points. Among the ground pins east of x 2300 the worst drop fell from 0.229 to 0.224 mV in the frozen build and from 0.231 to 0.226 mV in the ECO build, from release 1.0's feed points to these (sign-off's drop analysis alone on run ``clean5``'s databases, before run ``clean6``).
+Sign-off computes the drop at the typical corner with the power of the workload run, which was 48.5 mW for the frozen build and 49.0 mW for the ECO build in run ``clean8``, against 55.5 and 56.2 mW in release 1.0. Both builds stay well inside the block's 1.5% share. The worst ``VSS`` drop now stands under a clock leaf near x 1480, y 1146 in channel 3, and the worst ``VDD`` drop near x 956, y 869, where release 1.0's stood near x 480, y 795.
 
 Keep-out
 --------
@@ -453,11 +455,11 @@ The chip's process monitor, its ring oscillators and sense wiring, stands in a 2
 Density fill and checks
 -----------------------
 
-The block carries filler cells in its rows but no metal or via fill. Its DRC ran 862 rules of the kit's deck without the density rules, on both builds in run ``clean6``, and the SRAMs were taken as black boxes. Density fill over the block's area is therefore left to the chip, whose fill and density check run on the merged GDS. The block's LVS and antenna checks passed on both builds.
+The block carries filler cells in its rows but no metal or via fill. Its DRC ran 862 rules of the kit's deck without the density rules, on both builds in run ``clean8``, and the SRAMs were taken as black boxes. Density fill over the block's area is therefore left to the chip, whose fill and density check run on the merged GDS. The block's LVS and antenna checks passed on both builds.
 
 Late kit release
 ----------------
 
-The kit's late release bans the delay cells and the drive-1 buffer and inverter, and raises the capacitance per unit length of Metal2 to Metal5 by 10%. It is applied as an ECO on the frozen routed database, with the frozen RTL, scripts and database left as they are (run record "Late kit release ECO"). In run ``clean6``, as in ``clean5``, ``make signoff`` made the ECO in three rounds on the frozen database of the same run and signed it off under the release's views against the same limits. Setup was +0.086 ns and hold +0.058 ns, no banned instance was left, 2.05% of the frozen cells were moved or added by sign-off's count against the 5% allowed, and DRC, LVS and antenna were clean. ``scripts/check_eco.tcl`` counted 2.16% with the antenna diodes. The frozen check found no change to the ports, logic, clock tree, pins, pin order or outline. The macros, pins, outline and grid are those of the frozen build.
+The kit's late release bans the delay cells and the drive-1 buffer and inverter, and raises the capacitance per unit length of Metal2 to Metal5 by 10%. It is applied as an ECO on the frozen routed database, with the frozen RTL, scripts and database left as they are (run record "Late kit release ECO"). In run ``clean8``, ``make signoff`` made the ECO in three rounds on the frozen database of the same run and signed it off under the release's views against the same limits. Setup was +0.278 ns and hold +0.060 ns, no banned instance was left, 1.88% of the frozen cells were moved or added by sign-off's count against the 5% allowed, and DRC, LVS and antenna were clean. ``scripts/check_eco.tcl`` counted 2.12% with the antenna diodes. The frozen check found no change to the ports, logic, clock tree, pins, pin order or outline. The macros, pins, outline and grid are those of the frozen build.
 
 The ECO script took its present form after two failed sign-offs of earlier runs, one pin over the capacitance limit in run ``clean3`` and one net over the antenna ratio in run ``eco3``. The run record "Clean sign-off run" gives both, their causes and the changes that followed.

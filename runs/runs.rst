@@ -236,5 +236,45 @@ Runs
      - 340
      - 0 (router)
      - not recorded
+   * - r12, first run of the release 1.2 flow from its placement, hold repaired at the clock stage (record "Release 1.2")
+     - sign-off of the frozen build, failed ``electrical`` (one pin at 300.3 fF)
+     - +0.210
+     - 0
+     - +0.060 (2,372 hold cells, 3.53%)
+     - 237
+     - 0 (DRC deck clean)
+     - 612,935
+   * - r12c, hold repaired on the routes alone with 30 ps, four threads (record "Release 1.2")
+     - final database, not signed off
+     - +0.210 (flow's extraction, second round)
+     - 0
+     - 1,751 hold cells (2.63%)
+     - not recorded
+     - 0 (router)
+     - 604,181 (``cell_kinds.tcl``)
+   * - clean7, ``make signoff`` of commit 23689b1 (record "Release 1.2")
+     - sign-off of the frozen build, failed ``electrical`` (one SRAM input's slew at 0.6205 ns)
+     - +0.211
+     - 0
+     - +0.027
+     - 220
+     - 0 (DRC deck clean)
+     - 607,614
+   * - clean8, ``make signoff`` of commit 115ea1e, release 1.2, and its ``--release``
+     - GDS, sign-off, release
+     - +0.208
+     - 0
+     - +0.030 (1,748 hold cells, 2.62%)
+     - 220
+     - 0 (DRC deck clean)
+     - 607,741
+   * - ECO in run clean8, and its ``--release``
+     - ECO, GDS, sign-off, release
+     - +0.278
+     - 0
+     - +0.060 (1,985 hold cells, 2.94%)
+     - not recorded
+     - 0 (DRC deck clean)
+     - 616,299
 
 Setup is at the slow corner in func. Up to placement the clocks are ideal and hold is not timed. From the clock tree on, hold is the worst over the slow and fast corners, and the last row is sign-off's, on extracted parasitics.

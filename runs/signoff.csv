@@ -5,38 +5,38 @@ brownsea_cls,bench_lookup_mps,109.884
 brownsea_cls,bench_peak_lookup_mps,120.005
 brownsea_cls,bench_power_from_ns,9058
 brownsea_cls,bench_power_to_ns,125953
-brownsea_cls,cell_area_um2,722519
+brownsea_cls,cell_area_um2,607741
 brownsea_cls,core_area_um2,3.71594e+06
 brownsea_cls,die_area_um2,3.80475e+06
-brownsea_cls,excepted_endpoints,3506
+brownsea_cls,excepted_endpoints,3494
 brownsea_cls,exceptions,13
-brownsea_cls,hold_slack_ns,0.055837
+brownsea_cls,hold_slack_ns,0.029963
 brownsea_cls,max_delays_ns,24.999
 brownsea_cls,multicycles,1
 brownsea_cls,period_ns,8.333
-brownsea_cls,power_mw,55.5242
-brownsea_cls,setup_slack_ns,0.0828
+brownsea_cls,power_mw,48.5241
+brownsea_cls,setup_slack_ns,0.208133
 brownsea_cls,synth_cells,23912
-brownsea_cls,timed_endpoints,43341
-brownsea_cls,wire_length_um,2.56034e+06
+brownsea_cls,timed_endpoints,43335
+brownsea_cls,wire_length_um,2.44424e+06
 brownsea_cls_eco,bench_cycles,15241
 brownsea_cls_eco,bench_latency_cycles,12
 brownsea_cls_eco,bench_lookup_mps,109.884
 brownsea_cls_eco,bench_peak_lookup_mps,120.005
 brownsea_cls_eco,bench_power_from_ns,9058
 brownsea_cls_eco,bench_power_to_ns,125953
-brownsea_cls_eco,cell_area_um2,729510
+brownsea_cls_eco,cell_area_um2,616299
 brownsea_cls_eco,core_area_um2,3.71594e+06
 brownsea_cls_eco,die_area_um2,3.80475e+06
-brownsea_cls_eco,eco_changed_fraction,0.0205144
-brownsea_cls_eco,excepted_endpoints,3506
+brownsea_cls_eco,eco_changed_fraction,0.0188047
+brownsea_cls_eco,excepted_endpoints,3494
 brownsea_cls_eco,exceptions,13
-brownsea_cls_eco,hold_slack_ns,0.058123
+brownsea_cls_eco,hold_slack_ns,0.059998
 brownsea_cls_eco,max_delays_ns,24.999
 brownsea_cls_eco,multicycles,1
 brownsea_cls_eco,period_ns,8.333
-brownsea_cls_eco,power_mw,56.1816
-brownsea_cls_eco,setup_slack_ns,0.085982
+brownsea_cls_eco,power_mw,49.0002
+brownsea_cls_eco,setup_slack_ns,0.277821
 brownsea_cls_eco,synth_cells,23912
-brownsea_cls_eco,timed_endpoints,43341
-brownsea_cls_eco,wire_length_um,2.56213e+06
+brownsea_cls_eco,timed_endpoints,43335
+brownsea_cls_eco,wire_length_um,2.4503e+06
