@@ -8,7 +8,7 @@ Clock plan
 
 The ``clk`` distribution is written in flow/brownsea_cls/clock.tcl, with its settings in the "clock trunk" part of flow/brownsea_cls/setup.tcl. It finds the clocks, the SRAMs, the clock gates and the registers by query, and places every driver of the trunk at a point computed from the floorplan.
 
-The trunk is a tree of ``sg13g2_buf_16`` drivers. From the root beside the ``clk`` pin (x 1040, y 15) it reaches a hub at the centre of the logic band (1188, 389), two half-centres (x 596 and 1781) and four column centres (x 300, 892, 1485 and 2077). The band, from y 11 to 774 um, is cut into four columns and two rows, with a trunk end at the centre of each cell that holds sinks (y 200 and 582). Two cells hold none, so the band has six trunk ends. Each of the five channels between facing SRAM strips takes a mouth buffer at the top of the band and a trunk end at 0.97 of the strips' height (y 1554). The branch of channel 0 climbs the channel itself. Those of channels 1 and 2 climb the 20 um gap between strips at x 739, that of channel 3 the gap at x 1695, and that of channel 4 the 20 um between the row's east end and the keep-out (x 2173). Every path from the pin to a trunk end passes five buffers.
+The trunk is a tree of ``sg13g2_buf_16`` drivers, whose places below are their lower-left corners in um. From the root beside the ``clk`` pin (x 1040, y 15) it reaches a hub at the centre of the logic band (1188, 389), two half-centres (x 596 and 1781) and four column centres (x 300, 892, 1485 and 2077). The band, from y 11 to 774 um, is cut into four columns and two rows, with a trunk end at the centre of each cell that holds sinks (y 200 and 582). Two cells hold none, so the band has six trunk ends. Each of the five channels between facing SRAM strips takes a mouth buffer at the top of the band and a trunk end at 0.97 of the strips' height (y 1554). The branch of channel 0 climbs the channel itself. Those of channels 1 and 2 climb the 20 um gap between strips centred at x 745, that of channel 3 the gap at x 1701, and that of channel 4 the 20 um between the row's east end and the keep-out (x 2179). Every path from the pin to a trunk end passes five buffers.
 
 Clock nets that drive no register, the trunk and the buffers above the leaves, route on Metal4 and Metal5 alone (``clock_layers``), at about a quarter of Metal2's resistance. Every stage that routes sets that range. In the trials the global router took branches on Metal2 in the strip gaps 117 to 158 ps late, and took the channel branches round the strips' north end where Metal5 over the strips is full below it. The trunk ends at 0.97 of the strip height avoid that detour.
 
