@@ -41,7 +41,7 @@ $(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.v FORCE
 
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.odb FORCE
 	@$(flow_stamp) $@ $< $(flow_setup) flow/lib/load.tcl flow/lib/timing.tcl flow/lib/constraints.tcl \
-	  flow/lib/place.tcl flow/lib/scan.tcl flow/lib/ties.tcl $(flow_constraints) $(flow_views)
+	  flow/lib/place.tcl flow/lib/scan.tcl flow/lib/ties.tcl flow/lib/spare_plan.tcl flow/lib/spares.tcl $(flow_constraints) $(flow_views)
 
 $(FLOW_BUILD)/clock.stamp: $(FLOW_BUILD)/place.odb FORCE
 	@$(flow_stamp) $@ $< $(flow_setup) flow/lib/load.tcl flow/lib/timing.tcl flow/lib/constraints.tcl \

@@ -61,6 +61,8 @@ proc kind {inst} {
   set name [$master getName]
   if {[$master isBlock]} {
     return sram
+  } elseif {[string match spare_* [$inst getName]]} {
+    return spares
   } elseif {[$master isFiller] || [regexp {^sg13g2_(fill|decap)} $name]} {
     return fill
   } elseif {$name eq $antenna_cell} {
@@ -97,7 +99,7 @@ if {[info exists ::env(POWER_TSV)]} {
   close $file
 }
 
-set kinds {logic flip_flops clock_buffers clock_gates hold_cells ties antenna_diodes sram fill}
+set kinds {logic flip_flops clock_buffers clock_gates hold_cells ties spares antenna_diodes sram fill}
 foreach kind $kinds {
   set count($kind) 0
   set area($kind) 0.0
@@ -124,9 +126,10 @@ if {[info exists ::env(POWER_TSV)] && ($unpowered || [dict size $power])} {
   error "cell_kinds: $unpowered cells have no power in $::env(POWER_TSV), and it has [dict size $power] instances not in the database"
 }
 
-# cell area leaves out fill, antenna diodes and the SRAMs, as the hold-buffer check does
+# cell area leaves out fill, antenna diodes and the SRAMs, as the hold-buffer check does; the spare
+# clusters, their ties among them, count in it
 set cell_area 0.0
-foreach kind {logic flip_flops clock_buffers clock_gates hold_cells ties} {
+foreach kind {logic flip_flops clock_buffers clock_gates hold_cells ties spares} {
   set cell_area [expr {$cell_area + $area($kind)}]
 }
 foreach kind $kinds {

@@ -52,6 +52,7 @@ set macros {}
 set cells_in_keepout 0
 set flops 0
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -64,7 +65,9 @@ foreach inst [$block getInsts] {
   if {[overlaps [box [$inst getBBox]] $keepout]} {
     incr cells_in_keepout
   }
-  if {[string match sg13g2_*df* [$master getName]]} {
+  if {[string match sg13g2_*df* [$master getName]] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match sg13g2_*df* [$master getName]]} {
     incr flops
     if {[string match sg13g2_sdf* [$master getName]]} {
       incr scan_flops
@@ -349,7 +352,7 @@ proc scan_loads {net} {
 set stitched 0
 foreach inst [$block getInsts] {
   set pin [$inst findITerm SCD]
-  if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+  if {$pin ne "NULL" && [$pin getNet] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr stitched
   }
 }
@@ -411,6 +414,8 @@ set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 verdict chains [expr {[llength $broken] == 0 && $stitched == $scan_flops && [tcl::mathop::+ {*}$lengths] == $scan_flops}] \
   "lengths $lengths, [tcl::mathop::+ {*}$lengths] of $scan_flops scan flops reached, $stitched stitched[expr {[llength $broken] ? ", [lindex $broken 0]" : ""}]"
+set chained_spares [llength [lmap item [dict keys $visited] {expr {[string match spare_* [$item getName]] ? $item : [continue]}}]]
+verdict spare_flops [expr {$chained_spares == 0}] "$spare_flops spare flip-flops, $chained_spares of them on a chain"
 verdict chain_balance [expr {$longest > 0 && ($longest - $shortest) <= 0.10 * $longest}] \
   [format "chains from %d to %d flops, %.1f%% apart" $shortest $longest [expr {$longest ? 100.0 * ($longest - $shortest) / $longest : 0}]]
 verdict lockups [expr {[llength $bad_lockups] == 0}] \

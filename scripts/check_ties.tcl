@@ -27,8 +27,10 @@ foreach corner {slow fast} {
 }
 puts [format "ties: limits %g loads and %.0f fF from the Liberty" $fanout_limit [expr {$capacitance_limit * 1e15}]]
 
-# the next release's target
+# Release 1.2's target, set for the design's ties; the spare clusters' own ties are counted apart
+# and held to the same limits on their nets.
 set tie_limit 1000
+set spare_ties 0
 
 proc verdict {name passed text} {
   puts "[expr {$passed ? {PASS} : {FAIL}}] $name $text"
@@ -53,8 +55,12 @@ foreach inst [$block getInsts] {
   if {$pin eq ""} {
     continue
   }
-  dict incr counts [$master getName]
-  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_ties
+  } else {
+    dict incr counts [$master getName]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
   set output [$inst findITerm $pin]
   set net [$output getNet]
   if {$net eq "NULL"} {
@@ -108,7 +114,7 @@ dict for {name count} $counts {
   puts "ties: $count $name"
 }
 set total [tcl::mathop::+ {*}[dict values $counts]]
-puts [format "ties: %d tie cells, %.1f um2" $total $area]
+puts [format "ties: %d tie cells, %.1f um2, and %d in the spare clusters" $total $area $spare_ties]
 verdict tie_count [expr {$total <= $tie_limit}] "$total tie cells, target $tie_limit at most"
 puts "ties: largest fanout [lindex $widest 0] on [lindex $widest 1]"
 puts [format "ties: largest load %.1f fF on %s" [expr {[lindex $heaviest 0] * 1e15}] [lindex $heaviest 1]]

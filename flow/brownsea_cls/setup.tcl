@@ -77,6 +77,21 @@ set drive_one_cells {sg13g2_buf_1 sg13g2_inv_1}
 set tie_fanout 8
 set tie_distance 60.0
 
+# Spare clusters for a fix in metal alone, on a grid over the logic band, in each channel between facing
+# SRAM strips and east of the row, so that every cell lies within spare_reach um of a whole cluster.
+# Each cluster is three rows of cells packed as listed, with its own ties of at most tie_fanout loads.
+set spare_reach 200.0
+set spare_band_rows 4
+set spare_band_columns 12
+set spare_channel_levels 3
+set spare_east_levels 4
+set spare_rows {
+  {tie_0 sg13g2_tielo flop_0 sg13g2_sdfrbpq_1 mux sg13g2_mux2_1}
+  {tie_1 sg13g2_tielo flop_1 sg13g2_sdfrbpq_1 xnor sg13g2_xnor2_1}
+  {and_or_invert sg13g2_a21oi_1 or_and_invert sg13g2_o21ai_1 nand sg13g2_nand2_1 tie_2 sg13g2_tielo
+   nor sg13g2_nor2_1 inverter_0 sg13g2_inv_2 inverter_1 sg13g2_inv_2 buffer sg13g2_buf_2 tie_3 sg13g2_tielo}
+}
+
 # clock trunk: buffers on an H-tree over the south band, with a branch up each channel; a region of the
 # band is one cell of a grid of columns and rows, and each channel is a region of its own
 set trunk_buffer sg13g2_buf_16

@@ -26,6 +26,9 @@ foreach inst $macros {
   }
 }
 
+# spare clusters kept free
+source flow/lib/spare_plan.tcl
+
 # global placement
 set_placement_padding -masters $drive_one_cells -right 1
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
@@ -43,10 +46,13 @@ repair_tie_fanout -separation 5 [join $tie_low /]
 # ties shared by position, a few hundred where repair left one a load
 source flow/lib/ties.tcl
 
+# spare cells, fixed in their boxes
+source flow/lib/spares.tcl
+
 # legal placement; the capture flops held firm beside the SRAM pins may have been upsized by repair,
-# and past a row's end, so they are legalised with the rest
+# and past a row's end, so they are legalised with the rest, while the spares stay
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
     $inst setPlacementStatus PLACED
   }
 }
