@@ -11,7 +11,7 @@ include flow/flow.mk
 include flow/eco.mk
 include model/model.mk
 
-.PHONY: all bench early ci signoff frozen-signoff check-floorplan xcheck
+.PHONY: all bench early ci signoff frozen-signoff check-floorplan spare-plan-case xcheck
 
 all: finish views
 
@@ -23,6 +23,11 @@ early: $(BUILD)/place.odb
 
 check-floorplan: $(BUILD)/place.odb
 	openroad -exit -no_init -threads $(CORES) scripts/check_floorplan.tcl -db $(BUILD)/place.odb
+
+# the spare plan must refuse a grid that leaves rows out of reach
+spare-plan-case: $(BUILD)/floorplan.odb flow/lib/spare_plan.tcl tests/cases/sparse_spares.tcl
+	! $(flow_openroad) tests/cases/sparse_spares.tcl > $(BUILD)/sparse_spares.log 2>&1
+	grep "^Error: .*spare_plan: row at .* from the nearest cluster" $(BUILD)/sparse_spares.log
 
 xcheck: $(BUILD)/synth.v
 	scripts/xcheck.sh $(BUILD)/synth.v build/xcheck

@@ -119,10 +119,12 @@ foreach clock $clocks {
 
 # Sinks are the clock pins of flip-flops and latches (register), of the clock gates (gate), each of
 # which starts a branch of its own, and of the SRAMs (sram). Every SRAM is on clk, and every register
-# and clock gate must be reached by one of the two clocks.
+# and clock gate must be reached by one of the two clocks. The spare flip-flops' clock pins are tied low.
 set groups {clk {register gate sram} axi_clk {register gate}}
 set sinks {}
-set registers [llength [all_registers -clock_pins]]
+set registers [llength [lmap pin [all_registers -clock_pins] {
+  expr {[string match spare_* [get_full_name [$pin instance]]] ? [continue] : $pin}
+}]]
 set reached_registers 0
 foreach clock $clocks {
   set pins [all_registers -clock $clock -clock_pins]

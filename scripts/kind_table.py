@@ -2,6 +2,7 @@ import sys
 
 # An RST table of cells by kind from scripts/cell_kinds.tcl's logs: kind_table.py TITLE LABEL=LOG...
 title = sys.argv[1]
+order = ["logic", "flip_flops", "clock_buffers", "clock_gates", "hold_cells", "ties", "spares", "antenna_diodes", "sram", "fill"]
 columns = []
 for argument in sys.argv[2:]:
     label, path = argument.split("=", 1)
@@ -17,11 +18,11 @@ for argument in sys.argv[2:]:
                 kinds[fields[1]] = (int(fields[2]), float(fields[3]), fields[5], float(fields[6]))
             else:
                 sys.exit(f"kind_table: unread line in {path}: {line.strip()}")
-    if "cell_area" not in kinds or len(kinds) != 10:
-        sys.exit(f"kind_table: {path} does not give the nine kinds and the cell area")
+    # logs from before release 1.3 have no spares
+    missing = [kind for kind in order + ["cell_area"] if kind not in kinds and kind != "spares"]
+    if missing or len(kinds) not in (10, 11):
+        sys.exit(f"kind_table: {path} does not give the kinds and the cell area")
     columns.append((label, kinds))
-
-order = ["logic", "flip_flops", "clock_buffers", "clock_gates", "hold_cells", "ties", "antenna_diodes", "sram", "fill"]
 print(f".. list-table:: {title}")
 print("   :header-rows: 1")
 print()
@@ -31,6 +32,9 @@ for label, kinds in columns:
 for kind in order:
     print(f"   * - {kind.replace('_', ' ')}")
     for label, kinds in columns:
+        if kind not in kinds:
+            print("     - none")
+            continue
         count, area, share, power = kinds[kind]
         if kind in ("antenna_diodes", "sram", "fill"):
             print(f"     - {count:,}, {area:,.0f} um2, {power:.2f} mW")

@@ -17,7 +17,8 @@ yosys -q -l "$work/yosys.log" -p "
   write_verilog -noattr $work/model.v
 "
 
-flops=$(grep -cE '^\s*sg13g2_sdf\w+ ' "$netlist")
+# the design's scan flops; the spare clusters' flip-flops stay off the chains
+flops=$(grep -E '^\s*sg13g2_sdf\w+ ' "$netlist" | grep -cvE '^\s*sg13g2_sdf\w+ spare_')
 verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb \
   --Mdir "$work/obj" -o scan_shift "$work/model.v" scripts/scan_shift_tb.sv > "$work/verilator.log" 2>&1 \
   || { tail -20 "$work/verilator.log"; exit 1; }
