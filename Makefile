@@ -9,6 +9,7 @@ CORES ?= 8
 
 include flow/flow.mk
 include flow/eco.mk
+include flow/spares.mk
 include model/model.mk
 
 .PHONY: all bench early ci signoff frozen-signoff check-floorplan spare-plan-case xcheck
@@ -46,7 +47,8 @@ frozen-signoff: finish views
 	signoff run $(CONFIG) -j $(CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 	$(MAKE) xcheck scan-shift scan-shift-case hold-buffers hold-buffers-case check-floorplan-case power-sources-check \
 	  views-check views-check-case views-check-signoff-case check-abstract-case check-power-netlist-case \
-	  route-keepout route-keepout-case clock-report clock-report-case ties-check ties-check-case cell-kinds
+	  route-keepout route-keepout-case clock-report clock-report-case ties-check ties-check-case cell-kinds \
+	  spare-plan-case spares-check spares-check-case
 	openroad -exit -no_init -threads $(CORES) scripts/check_floorplan.tcl -db $(BUILD)/final.odb
 
 # Feed points for the IR check, committed since sign-off reads them with its configuration; rerun only

@@ -104,4 +104,5 @@ eco-signoff: $(ECO_BUILD)/final.gds eco-check eco-check-case eco-views
 	openroad -no_init -exit -threads $(ECO_THREADS) -db $(ECO_BUILD)/final.odb scripts/check_hold_buffers.tcl
 	openroad -no_init -exit -threads $(ECO_THREADS) -db $(ECO_BUILD)/final.odb scripts/check_floorplan.tcl
 	$(MAKE) eco-views-check eco-clock-report eco-scan-shift eco-scan-shift-case eco-power-sources-check \
-	  eco-route-keepout eco-route-keepout-case eco-ties-check eco-ties-check-case eco-cell-kinds
+	  eco-route-keepout eco-route-keepout-case eco-ties-check eco-ties-check-case eco-cell-kinds \
+	  eco-spares-check eco-spares-check-case

@@ -102,7 +102,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/lib/gds.py
 # their rules, with EXTRA as further inputs of the timing views and SETTINGS for their sessions.
 VIEW_THREADS ?= 4
 view_corners := slow typical fast
-view_files = $(addprefix $(1)/views/$(FLOW_BLOCK),.gds .lef .v .pg.v \
+view_files = $(addprefix $(1)/views/$(FLOW_BLOCK),.gds .lef .v .pg.v .spares.tsv \
   $(foreach corner,$(view_corners),_$(corner).lib _$(corner).spef) $(foreach mode,$(flow_modes),.$(mode).sdc))
 power_netlist_lefs := $(kit)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(kit)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 view_timing_inputs := flow/lib/views.tcl $(flow_setup) flow/lib/constraints.tcl $(flow_constraints)
