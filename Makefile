@@ -10,6 +10,7 @@ CORES ?= 8
 include flow/flow.mk
 include flow/eco.mk
 include flow/spares.mk
+include flow/metal.mk
 include model/model.mk
 
 .PHONY: all bench early ci signoff frozen-signoff check-floorplan spare-plan-case xcheck
@@ -37,11 +38,11 @@ ci:
 	scripts/ci.sh
 
 # the sign-off command, then the project's own checks of what it does not measure
-# and the same for the ECO's build, which make -j2 runs beside the frozen build's sign-off
-# (SIGNOFF_FLAGS=--record writes runs/signoff.csv from these runs)
+# and the same for the ECO's build, which make -j2 runs beside the frozen build's sign-off, and the
+# metal-only fix on the ECO's build with its own sign-off (SIGNOFF_FLAGS=--record writes runs/signoff.csv from these runs)
 SIGNOFF_FLAGS ?=
 
-signoff: frozen-signoff eco-signoff
+signoff: frozen-signoff eco-signoff metal-signoff
 
 frozen-signoff: finish views
 	signoff run $(CONFIG) -j $(CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)

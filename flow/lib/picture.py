@@ -16,6 +16,7 @@ options.lefdef_config.lef_files = [
 ]
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.instance_property_name = 1
 placed = db.Layout()
 placed.read(def_file, options)
 top = placed.top_cell()
@@ -29,11 +30,14 @@ cells = picture.layer(2, 0)
 macros = picture.layer(3, 0)
 keepout = picture.layer(4, 0)
 straps = picture.layer(5, 0)
+spares = picture.layer(6, 0)
 canvas.shapes(die).insert(top.bbox())
 for inst in top.each_inst():
     if inst.cell.name.startswith("VIA"):
         continue
     target = macros if inst.cell.name.startswith("RM_") else cells
+    if str(inst.property(1)).startswith("spare_"):
+        target = spares
     canvas.shapes(target).insert(inst.bbox())
 for info, target in (("TopMetal1.BLK", keepout), ("Metal5", straps)):
     for index in placed.layer_indexes():
@@ -49,7 +53,7 @@ index = view.create_layout(True)
 view.cellview(index).layout().assign(picture)
 view.cellview(index).cell = view.cellview(index).layout().top_cell()
 
-styles = {1: (0x000000, 1), 2: (0x4a78c8, 0), 3: (0x909090, 0), 4: (0xd03030, 0), 5: (0x40a040, 0)}
+styles = {6: (0xf0a000, 0), 1: (0x000000, 1), 2: (0x4a78c8, 0), 3: (0x909090, 0), 4: (0xd03030, 0), 5: (0x40a040, 0)}
 for layer, (colour, dither) in styles.items():
     node = lay.LayerProperties()
     node.source = f"{layer}/0@{index + 1}"
