@@ -39,7 +39,7 @@ $(ECO_BUILD)/%.slow.spef: $(ECO_BUILD)/%.odb $(eco_extract_inputs)
 	ECO_DB=$< ECO_STAGE=$* $(eco_openroad) flow/lib/eco_extract.tcl > $(ECO_BUILD)/$*.extract.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/$*.extract.log; false)
 
-# round.def and final.def are written with their databases, in the same session
+# round.def, repaired.def and routed.def are written with their databases, in the same session
 $(ECO_BUILD)/round.odb: $(ECO_FROZEN)/final.odb $(ECO_BUILD)/frozen.slow.spef $(eco_round_inputs)
 	ECO_FROM=$< ECO_PARASITICS=$(ECO_BUILD)/frozen ECO_TO=round ECO_SWAP=1 $(eco_openroad) flow/lib/eco.tcl \
 	  > $(ECO_BUILD)/round.log 2>&1 || (tail -20 $(ECO_BUILD)/round.log; false)
@@ -50,9 +50,17 @@ $(ECO_BUILD)/repaired.odb: $(ECO_BUILD)/round.odb $(ECO_BUILD)/round.slow.spef $
 
 # The third round repairs hold in the shift mode, where the resets into their synchronizers and the
 # scan inputs are timed; the first ECO left them 22 ps short at fast under the release's capacitance.
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/repaired.odb $(ECO_BUILD)/repaired.slow.spef $(eco_round_inputs)
-	ECO_FROM=$< ECO_PARASITICS=$(ECO_BUILD)/repaired ECO_TO=final ECO_SWAP=0 ECO_MODE=shift $(eco_openroad) flow/lib/eco.tcl \
-	  > $(ECO_BUILD)/final.log 2>&1 || (tail -20 $(ECO_BUILD)/final.log; false)
+$(ECO_BUILD)/routed.odb: $(ECO_BUILD)/repaired.odb $(ECO_BUILD)/repaired.slow.spef $(eco_round_inputs)
+	ECO_FROM=$< ECO_PARASITICS=$(ECO_BUILD)/repaired ECO_TO=routed ECO_SWAP=0 ECO_MODE=shift $(eco_openroad) flow/lib/eco.tcl \
+	  > $(ECO_BUILD)/routed.log 2>&1 || (tail -20 $(ECO_BUILD)/routed.log; false)
+
+# Nets that the third round leaves over the antenna ratio are routed again in a session of their own,
+# at six threads, the count at which the route of run spares1 met the rule; the detailed router's
+# result depends on the count. final.def is written with final.odb.
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/routed.odb flow/lib/eco_antenna.tcl $(flow_setup)
+	$(eco_env) openroad -no_init -exit -threads 6 flow/lib/eco_antenna.tcl > $(ECO_BUILD)/antenna.log 2>&1 \
+	  || (tail -20 $(ECO_BUILD)/antenna.log; false)
+	@grep "^eco_antenna:" $(ECO_BUILD)/antenna.log
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/lib/gds.py
 	$(PYTHON_EXE) flow/lib/gds.py $(ECO_BUILD)/final.def $@.partial $(eco_lefs) --cells $(flow_cells) \

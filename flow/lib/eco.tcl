@@ -308,44 +308,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   detailed_route -output_drc $build/$to.drc.rpt -droute_end_iter 64 -verbose 1
   step_done antenna$round
 }
-
-# Nets that still break the rule are routed again from a fresh global route, which the jumper repair
-# checks before the detailed router takes them. In run spares1 an SRAM input kept a 232 um Metal2 run
-# to its pin through three rounds of diodes, since the router joined the diodes above Metal2; routed
-# so, it met the rule.
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  if {[check_antennas -report_file $build/$to.antenna.rpt] == 0} {
-    break
-  }
-  set report_file [open $build/$to.antenna.rpt]
-  set broken {}
-  set current ""
-  foreach line [split [read $report_file] \n] {
-    if {[regexp {^Net: (\S+)} $line -> current]} {
-      continue
-    }
-    if {[string match *VIOLATED* $line] && $current ni $broken} {
-      lappend broken $current
-    }
-  }
-  close $report_file
-  puts "eco: [llength $broken] nets that break the antenna rule to route again: $broken"
-  global_route -start_incremental
-  foreach name $broken {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "eco: no routed net $name, named in $build/$to.antenna.rpt"
-    }
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental -allow_congestion
-  repair_antennas $antenna_cell -jumper_only -iterations 1 -ratio_margin 10 -allow_congestion
-  detailed_route -output_drc $build/$to.drc.rpt -droute_end_iter 64 -verbose 1
-  step_done reroute$round
-}
-if {[check_antennas -report_file $build/$to.antenna.rpt]} {
-  error "eco: antenna violations remain; see $build/$to.antenna.rpt"
-}
+check_antennas -report_file $build/$to.antenna.rpt
 check_placement -verbose
 report_design_area
 
