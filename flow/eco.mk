@@ -54,9 +54,9 @@ $(ECO_BUILD)/routed.odb: $(ECO_BUILD)/repaired.odb $(ECO_BUILD)/repaired.slow.sp
 	ECO_FROM=$< ECO_PARASITICS=$(ECO_BUILD)/repaired ECO_TO=routed ECO_SWAP=0 ECO_MODE=shift $(eco_openroad) flow/lib/eco.tcl \
 	  > $(ECO_BUILD)/routed.log 2>&1 || (tail -20 $(ECO_BUILD)/routed.log; false)
 
-# Nets that the third round leaves over the antenna ratio are routed again in a session of their own,
-# at six threads, the count at which the route of run spares1 met the rule; the detailed router's
-# result depends on the count. final.def is written with final.odb.
+# Pins that the third round leaves over the antenna ratio get a diode each and their nets are routed
+# again, in a session of their own at a fixed six threads, since the detailed router's result depends
+# on the count. final.def is written with final.odb.
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/routed.odb flow/lib/eco_antenna.tcl $(flow_setup)
 	$(eco_env) openroad -no_init -exit -threads 6 flow/lib/eco_antenna.tcl > $(ECO_BUILD)/antenna.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/antenna.log; false)
