@@ -3,7 +3,7 @@ Brownsea-CLS integration notes
 
 Brownsea-CLS is delivered as a hard block for flat placement in the line-card chip. Its outline is 2388.96 x 1592.64 um, and every coordinate below is in um from the south-west corner of that outline, in the block's own orientation. This document states what the chip must provide at the block's boundary and what it may assume about the block.
 
-Two builds are handed over, both from run ``clean8``, one ``make signoff`` from a clean clone of commit 115ea1e, which is release 1.2. The frozen build is the routed database that this run built and signed off. The ECO build is the late release ECO that the same run made on that frozen database. The chip is made with the late release, so chip integration takes the ECO build, and the frozen build's views and records are kept beside it for reference. Both builds passed sign-off in run ``clean8`` and passed ``signoff run --release`` on its databases. Release 1.2 keeps release 1.0's RTL, outline, pins, macros and grid, and replaces the clock trees, the tie cells and the hold repair (run record "Release 1.2"). Every figure below is from run ``clean8`` unless another run is named.
+Two builds are handed over, both from run ``spares1`` of release 1.3. The frozen build is the routed database that this run built and signed off. The ECO build is the late release ECO that the same run made on that frozen database. The chip is made with the late release, so chip integration takes the ECO build, and the frozen build's views and records are kept beside it for reference. Release 1.3 keeps release 1.2's RTL, outline, pins, macros, grid and clock distribution's plan, and adds the spare cells (section "Spare cells" below, and the run record "Release 1.3"). The figures in the sections on clocks, port timing, test, power and the late kit release were measured on release 1.2's databases of run ``clean8`` and were not written out again for release 1.3. The run record "Release 1.3" gives release 1.3's sign-off figures beside release 1.2's.
 
 Sign-off of the frozen build reads the kit's own Liberty (revision 0.1.4) for the standard cells (run record "Clean sign-off run").
 
@@ -463,3 +463,39 @@ Late kit release
 The kit's late release bans the delay cells and the drive-1 buffer and inverter, and raises the capacitance per unit length of Metal2 to Metal5 by 10%. It is applied as an ECO on the frozen routed database, with the frozen RTL, scripts and database left as they are (run record "Late kit release ECO"). In run ``clean8``, ``make signoff`` made the ECO in three rounds on the frozen database of the same run and signed it off under the release's views against the same limits. Setup was +0.278 ns and hold +0.060 ns, no banned instance was left, 1.88% of the frozen cells were moved or added by sign-off's count against the 5% allowed, and DRC, LVS and antenna were clean. ``scripts/check_eco.tcl`` counted 2.12% with the antenna diodes. The frozen check found no change to the ports, logic, clock tree, pins, pin order or outline. The macros, pins, outline and grid are those of the frozen build.
 
 The ECO script took its present form after two failed sign-offs of earlier runs, one pin over the capacitance limit in run ``clean3`` and one net over the antenna ratio in run ``eco3``. The run record "Clean sign-off run" gives both, their causes and the changes that followed.
+
+Spare cells
+-----------
+
+Both builds carry the same 67 clusters of spare cells, placed and fixed in the place stage, and the late release ECO touches none of them (specification, section "Spare cells"). A cluster holds two scan flip-flops with reset, a two-input mux, an XNOR, an AND-OR-invert, an OR-AND-invert, a NAND, a NOR, two inverters of drive 2, a buffer of drive 2 and its own four tie-low cells. Every standard cell of the block lies within 200 um (Manhattan, centre to the cluster's centre) of a cluster. The spares draw only leakage, and their outputs are open.
+
+``make views`` and ``make eco-views`` write the list of each build's spares, ``views/brownsea_cls.spares.tsv``, from its final database, and ``make signoff`` reads each list back against its database with ``scripts/check_spares.tcl``. The ECO build's list must equal the frozen build's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``instance``
+     - The instance name, ``spare_<cluster>_<kind>``.
+   * - ``cell``
+     - The standard cell.
+   * - ``cluster``
+     - ``band_<row>_<column>`` over the logic band, ``channel_<channel>_<level>`` in a channel between facing strips, ``east_<level>`` east of the SRAM row.
+   * - ``kind``
+     - The cell's role in its cluster, as the specification lists it.
+   * - ``x_um``, ``y_um``
+     - The lower-left corner of the cell in the block's coordinates.
+   * - ``orientation``
+     - The cell's orientation in its row.
+
+A fix on the ECO build's final database takes the spares of the cluster nearest the logic that it changes, in these steps.
+
+1. Clear the dont-touch mark of each spare that the fix takes, since the database refuses to reconnect a dont-touch cell's pins.
+2. Disconnect its inputs from the cluster's tie nets, and connect its pins into the logic. A tie net keeps at most eight loads.
+3. Start incremental global routing, destroy the wires of each net whose pins changed, end incremental global routing and run the detailed router. Cells, fill and their places stay, so only the metal and via layers change.
+4. Sign off with the changed netlist's synthesis as the reference for equivalence, and with the base layers, ports, clock tree, pins, pin order and outline kept as the ECO build's.
+
+``make metal-fix`` rehearses these steps on the ECO build. It puts the two spare inverters of the nearest cluster in series in ``registers.flow_register.data[5]``, which leaves the logic as it was, routes the four nets that it touched and writes its database and GDS into ``build/brownsea_cls_metal``. ``signoff/brownsea_cls_metal.toml`` signs it off against the ECO build with the base layers, logic, ports, clock tree, pins, pin order and outline frozen. flow/lib/metal_fix.tcl serves as a pattern for a real fix, which changes the logic and so is signed off against its own synthesis.
+
+A spare flip-flop's clock pin is tied low. A fix that takes one wires its clock to a leaf net of its domain that has fewer than eight loads, or drives a new leaf from the cluster's buffer off a nearby leaf net, and times the skew that this adds. Its reset pin is tied low, which holds it in reset, and a fix connects it to the synchronised reset of its domain. Its scan pins are tied low, so a register that a fix takes from the spares is not scanned, and the test patterns do not cover it, unless the fix also wires it into a chain.

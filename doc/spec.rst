@@ -254,8 +254,13 @@ Clock gates use the ``clock_gate`` wrapper on ``sg13g2_slgcp_1``, with its test 
 
 Eight scan chains, balanced within 10%, are stitched by placement. A lockup latch stands wherever a chain passes from one clock to the other, and no chain ends on a synchroniser's first stage. The scan ports stand in the RTL with ``scan_out`` driven low, and are connected in the flow.
 
+Implementation
+--------------
+
+This section gives the physical plan of the block: the floorplan, the power grid and the spare cells.
+
 Floorplan
----------
+~~~~~~~~~
 
 The outline is a 3:2 rectangle, wide east-west, at 52% starting utilization. Utilization is the standard-cell area at global placement plus the macro area, over the core area less the keep-out. The floorplan script computes the die from the synthesized netlist after scan replacement, with a core margin of 10.08 um, and rounds the height to a multiple of 0.96 um so that both sides stay on the site grid. At five banks the nine SRAMs take 1.351 mm2 and the standard cells about 0.47 mm2, RTL freeze is declared at commit 8bf2464, and the outline is fixed there at 2388.96 x 1592.64 um, a die area of 3.805 mm2, from 52.11% starting utilization. A later RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
@@ -282,11 +287,78 @@ Below the row a band of about 780 um carries the key FIFOs and the arbiter in th
      - Metal2
 
 Power grid
-----------
+~~~~~~~~~~
 
 Standard cells take their supply from Metal1 rails. Metal5 straps run east-west in the south band and in the channels, and never over a strip, so that Metal5 there stays free for the signal crossings. TopMetal1 straps run north-south over the whole block except the keep-out, and over the strips they reach the SRAMs' Metal4 supply pins through stacked vias. The SRAM supply pins of each net lie in a band 38.8 um wide beside the pin edge, which sets the TopMetal1 pitch at 30.24 um. The TopMetal1 straps are the block's supply pins, and no shape is drawn on TopMetal2.
 
 Static IR drop is judged against 3% of the supply on each rail, with feed points where the chip's TopMetal2 straps, taken at a 100 um pitch, cross the block's TopMetal1 straps. The grid is sized for half of that limit, so that the chip's own drop above the TopMetal1 pins has room.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells, so that a functional fix of a few gates and up to two registers can be wired in metal and vias alone on the ECO build, which the chip is made with. The spares stand in clusters. Each cluster holds the cells below, and its own tie cells hold every input of the cluster low. No cluster holds a cell that the late kit release bans, so that its ECO leaves the spares as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Area (um2)
+     - Use in a fix
+   * - ``flop_0``, ``flop_1``
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 127.01
+     - A register bit with reset, such as a bit of an AXI register, a stage added to a compare, or a delayed condition in the update engine. It is a scan flip-flop like every register of the block.
+   * - ``mux``
+     - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+     - A select in the lookup pipeline, or the hold path of a register bit with a load enable.
+   * - ``xnor``
+     - ``sg13g2_xnor2_1``
+     - 1
+     - 14.52
+     - One bit of a key or field compare, and an XOR with one of the inverters.
+   * - ``and_or_invert``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 9.07
+     - A condition of the form not (a and b or c), such as a valid bit with a match, in the engine or the arbiter.
+   * - ``or_and_invert``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 9.07
+     - The dual condition, not ((a or b) and c).
+   * - ``nand``, ``nor``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - 14.52
+     - A gate of two inputs, and an AND or an OR with an inverter.
+   * - ``inverter_0``, ``inverter_1``
+     - ``sg13g2_inv_2``
+     - 2
+     - 14.52
+     - A change of polarity, or a pair in series to rebuffer or delay a net.
+   * - ``buffer``
+     - ``sg13g2_buf_2``
+     - 1
+     - 9.07
+     - A drive for a longer wire or a larger fanout that a fix adds.
+   * - ``tie_0`` to ``tie_3``
+     - ``sg13g2_tielo``
+     - 4
+     - 29.03
+     - The cluster's 28 inputs, at most eight on each tie.
+
+A cluster is 15 cells and 244.94 um2 in three rows, 23.52 um wide and 11.34 um tall. Its cells are named ``spare_<cluster>_<kind>``, and its tie nets ``spare_<cluster>_low_<n>``, so that scripts and sign-off options find them by the prefix ``spare_``.
+
+The clusters stand on a grid planned from the floorplan, 67 in all. Over the logic band they form 4 rows and 12 columns, 195.93 um apart north-south and 197.40 um east-west. Each of the five channels between facing strips holds 3, at a sixth, a half and five sixths of the strip height, where the bank logic sits. East of the SRAM row, below the keep-out, 4 more stand one above the other. None stands in the keep-out or the gaps between back-to-back strips, which have no rows. Each cluster takes the three rows nearest its planned centre that are clear of the capture flip-flops. The plan places every point of every row within 197.4 um (Manhattan) of a cluster's centre and stops if any point lies beyond 200 um. The 67 clusters take 16,411 um2.
+
+The place stage blocks the clusters' boxes for global placement and puts the cells in after the tie cells are shared. The spares are then FIRM and marked dont-touch, so that no later stage of the flow or the ECO moves, sizes, buffers or removes them. The clusters' ties are their own and not the design's shared ties, since the design's ties are shared again whenever the flow runs. A fix cuts a tie's wire and not a cell. Every output is left open.
+
+A spare flip-flop's clock, reset, scan enable and scan input are tied low. With the clock tied, the spares add no load to a clock leaf, no clock power and nothing to the tree's balance, and a fix that takes one wires its clock to a leaf net with a free load or drives a new leaf from the cluster's buffer, whose delay the fix must then time. With the reset tied low, each spare flip-flop is held in reset and its output is 0 from power-up, so that gate simulation and equivalence see a constant. A fix connects the reset to its domain's synchronised reset. With the scan pins tied, the spares stay off the scan chains, and a register that a fix takes from the spares is not scanned unless the fix also wires it into a chain.
 
 Release 1.2 goals
 -----------------

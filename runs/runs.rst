@@ -276,5 +276,37 @@ Runs
      - not recorded
      - 0 (DRC deck clean)
      - 616,299
+   * - spares1, ``make signoff`` of commit d186bac, release 1.3, resumed after own-check fixes (record "Release 1.3")
+     - GDS, sign-off
+     - +0.291
+     - 0
+     - +0.032 (1,736 hold cells, 2.53%)
+     - 285
+     - 0 (DRC deck clean)
+     - 625,157
+   * - ECO in run spares1, rounds of commit d186bac
+     - ECO, GDS, sign-off failed ``antenna`` (bank 4 A_DIN[61] at 239.8 against 200)
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - 0 (DRC deck clean)
+     - not recorded
+   * - ECO in run spares1, third round and antenna stage again at commit e9c4ddc
+     - ECO, GDS, sign-off
+     - +0.222
+     - 0
+     - +0.060 (1,927 hold cells, 2.78%)
+     - not recorded
+     - 0 (DRC deck clean)
+     - 633,253
+   * - metal-only fix on that ECO build
+     - GDS, sign-off
+     - +0.222
+     - 0
+     - +0.060
+     - not recorded
+     - 0 (DRC deck clean)
+     - 633,253
 
 Setup is at the slow corner in func. Up to placement the clocks are ideal and hold is not timed. From the clock tree on, hold is the worst over the slow and fast corners, and the last row is sign-off's, on extracted parasitics.
