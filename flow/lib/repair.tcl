@@ -180,7 +180,12 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   global_connect
   detailed_route -output_drc $build/$to.drc.rpt -droute_end_iter 64 -verbose 1
 }
-check_antennas -report_file $build/$to.antenna.rpt
+
+# the earlier rounds leave a violation to the next, the last one has none to leave to
+set antenna_left [check_antennas -report_file $build/$to.antenna.rpt]
+if {$to eq "final" && $antenna_left} {
+  error "repair: $antenna_left nets break the antenna rule after $antenna_rounds rounds of diodes; see $build/$to.antenna.rpt"
+}
 
 check_placement -verbose
 report_design_area
