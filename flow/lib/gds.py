@@ -43,7 +43,9 @@ if empty:
 vias = sum(1 for cell in result.each_cell() if cell.name.startswith("VIA_"))
 if vias == 0:
     sys.exit("gds: no via cells, so the DEF's vias were lost")
+# without the writer's time stamps, so that a rebuild gives the same file byte for byte
 stream = db.SaveLayoutOptions()
 stream.format = "GDS2"
+stream.gds2_write_timestamps = False
 result.write(gds_file, stream)
 print(f"gds: {design} with {result.cells()} cells, {vias} of them vias, written to {gds_file}")
