@@ -37,20 +37,39 @@ xcheck: $(BUILD)/synth.v
 ci:
 	scripts/ci.sh
 
-# the sign-off command, then the project's own checks of what it does not measure
-# and the same for the ECO's build, which make -j2 runs beside the frozen build's sign-off, and the
-# metal-only fix on the ECO's build with its own sign-off (SIGNOFF_FLAGS=--record writes runs/signoff.csv from these runs)
+# The sign-off command and the project's own checks of what it does not measure, for the frozen build,
+# the ECO's build beside it under make -j2, and the metal-only fix on the ECO's build
+# (SIGNOFF_FLAGS=--record writes runs/signoff.csv from these runs). Every check is a target of this make,
+# so that options such as -o reach them all; those that read sign-off's reports wait for its run.
 SIGNOFF_FLAGS ?=
 
-signoff: frozen-signoff eco-signoff metal-signoff
+.PHONY: frozen-signoff-run eco-signoff-run
+signoff: eco-signoff frozen-signoff metal-signoff
 
-frozen-signoff: finish views
-	signoff run $(CONFIG) -j $(CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
-	$(MAKE) xcheck scan-shift scan-shift-case hold-buffers hold-buffers-case check-floorplan-case power-sources-check \
-	  views-check views-check-case views-check-signoff-case check-abstract-case check-power-netlist-case \
-	  route-keepout route-keepout-case clock-report clock-report-case ties-check ties-check-case cell-kinds \
-	  spare-plan-case spares-check spares-check-case
+frozen-signoff: frozen-signoff-run xcheck scan-shift scan-shift-case hold-buffers hold-buffers-case check-floorplan-case \
+  power-sources-check views-check views-check-case views-check-signoff-case check-abstract-case check-power-netlist-case \
+  route-keepout route-keepout-case clock-report clock-report-case ties-check ties-check-case cell-kinds \
+  spare-plan-case spares-check spares-check-case hold-paths hold-paths-case
 	openroad -exit -no_init -threads $(CORES) scripts/check_floorplan.tcl -db $(BUILD)/final.odb
+
+frozen-signoff-run: finish views
+	signoff run $(CONFIG) -j $(CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
+
+eco-signoff: eco-signoff-run eco-views-check eco-clock-report eco-scan-shift eco-scan-shift-case eco-power-sources-check \
+  eco-route-keepout eco-route-keepout-case eco-ties-check eco-ties-check-case eco-cell-kinds \
+  eco-spares-check eco-spares-check-case eco-hold-paths eco-hold-paths-case
+	openroad -no_init -exit -threads $(ECO_THREADS) -db $(ECO_BUILD)/final.odb scripts/check_hold_buffers.tcl
+	openroad -no_init -exit -threads $(ECO_THREADS) -db $(ECO_BUILD)/final.odb scripts/check_floorplan.tcl
+
+eco-signoff-run: $(ECO_BUILD)/final.gds eco-check eco-check-case eco-views
+	signoff run signoff/$(FLOW_BLOCK)_eco.toml -j $(ECO_THREADS) $(SIGNOFF_FLAGS) $(eco_vars) --out $(ECO_SIGNOFF)
+
+ifneq ($(filter signoff frozen-signoff,$(MAKECMDGOALS)),)
+views-check views-check-signoff-case cell-kinds: | frozen-signoff-run
+endif
+ifneq ($(filter signoff eco-signoff,$(MAKECMDGOALS)),)
+eco-views-check eco-cell-kinds: | eco-signoff-run
+endif
 
 # Feed points for the IR check, committed since sign-off reads them with its configuration; rerun only
 # when the grid moves. The check writes them again from a build's final database and must find the same.
@@ -116,3 +135,17 @@ clock-report-case: $(BUILD)/final.odb $(BUILD)/final.slow.spef scripts/clock_rep
 	  > $(CLOCK_OUT)/missing.check 2>&1
 	grep -q "cannot read $(CLOCK_OUT)/missing.slow.spef" $(CLOCK_OUT)/missing.check
 	@grep -h "^Error" $(CLOCK_OUT)/no_sinks.check $(CLOCK_OUT)/one_net.check $(CLOCK_OUT)/missing.check
+
+# Checksums of each build's final database and stream and of its hand-off views, against which a rebuild
+# is compared. A SPEF is summed without its *DATE line, where the extractor writes the time of its run.
+.PHONY: checksums
+checksums:
+	@for file in $(BUILD)/final.odb $(BUILD)/final.gds $(sort $(wildcard $(BUILD)/views/*)) \
+	  $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(sort $(wildcard $(ECO_BUILD)/views/*)) \
+	  $(METAL_BUILD)/final.odb $(METAL_BUILD)/final.gds; do \
+	  test -f $$file || { echo "checksums: no $$file"; exit 1; }; \
+	  case $$file in \
+	    *.spef) echo "$$(grep -v '^\*DATE ' $$file | sha256sum | cut -d' ' -f1)  $$file (without *DATE)";; \
+	    *) sha256sum $$file;; \
+	  esac; \
+	done

@@ -106,11 +106,5 @@ eco-check-case: $(ECO_BUILD)/final.odb scripts/check_eco.tcl tests/cases/bad_eco
 	done
 	@grep "^FAIL" $(ECO_BUILD)/bad_eco.check
 
-# the sign-off command on the ECO's build and the project's own checks of what it does not measure
-eco-signoff: $(ECO_BUILD)/final.gds eco-check eco-check-case eco-views
-	signoff run signoff/$(FLOW_BLOCK)_eco.toml -j $(ECO_THREADS) $(SIGNOFF_FLAGS) $(eco_vars) --out $(ECO_SIGNOFF)
-	openroad -no_init -exit -threads $(ECO_THREADS) -db $(ECO_BUILD)/final.odb scripts/check_hold_buffers.tcl
-	openroad -no_init -exit -threads $(ECO_THREADS) -db $(ECO_BUILD)/final.odb scripts/check_floorplan.tcl
-	$(MAKE) eco-views-check eco-clock-report eco-scan-shift eco-scan-shift-case eco-power-sources-check \
-	  eco-route-keepout eco-route-keepout-case eco-ties-check eco-ties-check-case eco-cell-kinds \
-	  eco-spares-check eco-spares-check-case
+# the ECO's hold cells by path class, timed with the release's standard cells
+$(eval $(call hold_path_rules,eco-,$(ECO_BUILD),HOLD_RELEASE=$(ECO_KIT)))
