@@ -349,3 +349,31 @@ $(1)cell-kinds: $(2)/final.odb scripts/cell_kinds.tcl
 	@grep "^cell_kinds" $(2)/cell_kinds.log
 endef
 $(eval $(call kind_rules,,$(FLOW_BUILD),$(FROZEN_SIGNOFF)))
+
+# Hold cells by the class of the worst hold path through each, in the functional mode and then the shift
+# mode for the cells that the first leaves untimed, at the fast corner. hold_path_rules PREFIX,BUILD,SETTINGS
+# gives the rules of one build; the fast SPEF comes with the slow one. The case names a cell that the database
+# lacks and cuts a session's log short.
+define hold_path_rules
+.PHONY: $(1)hold-paths $(1)hold-paths-case
+$(1)hold-paths: $(2)/final.odb $(2)/final.slow.spef scripts/hold_paths.tcl scripts/hold_table.py
+	@mkdir -p $(2)/hold_paths
+	HOLD_DB=$(2)/final.odb HOLD_SPEF=$(2)/final.fast.spef HOLD_MODE=func HOLD_CELLS=all HOLD_LEFT=$(2)/hold_paths/func.left $(3) \
+	  openroad -no_init -exit -threads 4 scripts/hold_paths.tcl > $(2)/hold_paths/func.log 2>&1 || (tail -20 $(2)/hold_paths/func.log; false)
+	HOLD_DB=$(2)/final.odb HOLD_SPEF=$(2)/final.fast.spef HOLD_MODE=shift HOLD_CELLS=$(2)/hold_paths/func.left \
+	  HOLD_LEFT=$(2)/hold_paths/shift.left $(3) openroad -no_init -exit -threads 4 scripts/hold_paths.tcl \
+	  > $(2)/hold_paths/shift.log 2>&1 || (tail -20 $(2)/hold_paths/shift.log; false)
+	$(PYTHON_EXE) scripts/hold_table.py $(2)/hold_paths/func.log $(2)/hold_paths/shift.log > $(2)/hold_paths/table.rst
+	@cat $(2)/hold_paths/table.rst
+
+$(1)hold-paths-case: $(1)hold-paths
+	@mkdir -p $(2)/hold_paths
+	echo no_such_hold_cell > $(2)/hold_paths/bad.cells
+	! HOLD_DB=$(2)/final.odb HOLD_SPEF=$(2)/final.fast.spef HOLD_MODE=func HOLD_CELLS=$(2)/hold_paths/bad.cells \
+	  HOLD_LEFT=$(2)/hold_paths/bad.left $(3) openroad -no_init -exit -threads 4 scripts/hold_paths.tcl > $(2)/hold_paths/bad.log 2>&1
+	grep "^Error: .*hold_paths: no cell no_such_hold_cell" $(2)/hold_paths/bad.log
+	sed '$$$$d' $(2)/hold_paths/func.log > $(2)/hold_paths/cut.log
+	! $(PYTHON_EXE) scripts/hold_table.py $(2)/hold_paths/cut.log > $(2)/hold_paths/cut.check 2>&1
+	grep "has no count line" $(2)/hold_paths/cut.check
+endef
+$(eval $(call hold_path_rules,,$(FLOW_BUILD),))
