@@ -149,3 +149,12 @@ checksums:
 	    *) sha256sum $$file;; \
 	  esac; \
 	done
+
+# clock buffers by role and balance pads by branch, on the clock stage's database and the final one
+.PHONY: clock-roles
+clock-roles: $(BUILD)/clock.odb $(BUILD)/final.odb scripts/clock_roles.tcl
+	@for stage in clock final; do \
+	  CLOCK_DB=$(BUILD)/$$stage.odb openroad -no_init -exit -threads 2 scripts/clock_roles.tcl > $(BUILD)/clock_roles.$$stage.log 2>&1 \
+	    || { tail -5 $(BUILD)/clock_roles.$$stage.log; exit 1; }; \
+	  sed -n "s/^clock_roles /$$stage /p" $(BUILD)/clock_roles.$$stage.log; \
+	done
