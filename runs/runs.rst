@@ -308,5 +308,45 @@ Runs
      - not recorded
      - 0 (DRC deck clean)
      - 633,253
+   * - release13, ``make signoff`` of commit f8baf3c from an empty ``build/``, release 1.3, and its ``--release`` (record "Release 1.3")
+     - GDS, sign-off, release
+     - +0.291
+     - 0
+     - +0.032 (1,736 hold cells, 2.53%)
+     - 285
+     - 0 (DRC deck clean)
+     - 625,157
+   * - ECO in run release13, and its ``--release``
+     - ECO, GDS, sign-off, release
+     - +0.222
+     - 0
+     - +0.060 (1,927 hold cells, 2.78%)
+     - not recorded
+     - 0 (DRC deck clean)
+     - 633,253
+   * - metal-only fix in run release13, and its ``--release``
+     - GDS, sign-off, release
+     - +0.222
+     - 0
+     - +0.060
+     - not recorded
+     - 0 (DRC deck clean)
+     - 633,253
+   * - repeat3, the ECO's third round twice on run spares1's ``repaired.odb`` at commit d12ee91, under the output names ``routed`` and ``final``
+     - ECO round
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0 router violations
+     - not recorded
+   * - ecorepeat, ``make eco`` of commit f8baf3c on run release13's frozen ``final.odb``
+     - ECO, GDS
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0 router violations, no antenna violation
+     - not recorded
 
 Setup is at the slow corner in func. Up to placement the clocks are ideal and hold is not timed. From the clock tree on, hold is the worst over the slow and fast corners, and the last row is sign-off's, on extracted parasitics.
