@@ -63,6 +63,15 @@ Frozen build
 
 The frozen build of run ``release13`` is run ``spares1``'s byte for byte. ``synth.v``, ``floorplan.odb``, ``place.odb``, ``clock.odb``, ``groute.odb``, ``route.odb``, ``repair1.odb``, ``repair2.odb``, ``final.odb`` and ``final.def`` have the same checksums in both runs, and so do the ECO's ``round.odb``, ``repaired.odb``, ``routed.odb`` and ``final.odb``. Run ``spares1`` built its frozen build at commit d186bac, whose frozen flow differs from commit f8baf3c's only in the repair round's new stop on an antenna leftover, which did not act, and in the stream's time stamps. The two runs' ``final.gds`` therefore differ in their time stamps alone.
 
+The frozen flow's antenna stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+flow/lib/repair.tcl now stops in its last round, which writes ``final.odb``, when its antenna check still finds a net over the ratio after the rounds of diodes. The earlier rounds hand a violation on to the next, as before. In run ``release13`` the last round left none and the stop did not act. To see it act, the round was run once as the last one (``FLOW_TO=final``) on a copy of run ``release13``'s ``route.odb`` and its extraction, in a scratch folder at commit f8baf3c and eight threads, where the first round leaves two nets over the ratio. Its antenna checks found 253, 12, 2 and 2 nets, and it stopped without writing a database after 17 minutes.
+
+::
+
+  Error: repair.tcl, 188 repair: 2 nets break the antenna rule after 3 rounds of diodes; see .../guard-demo/final.antenna.rpt
+
 The ECO's third round
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -390,7 +399,6 @@ Checksums
 Not run or open
 ---------------
 
-- The frozen flow's new stop on an antenna leftover (flow/lib/repair.tcl) did not act in run ``release13``, whose last round left no violation, and it was not seen to stop on a database that has one.
 - The ECO's antenna stage has acted on one database, run ``spares1``'s third round's, which run ``release13`` built again byte for byte.
 - The clock buffers' power stays missed against release 1.2's figures, for the cause given in section "Clock buffers", and the clock plan was not changed.
 - The hold-cell classes name the worst hold path through each cell. A cell that serves several classes counts in one, and no class was tried without its cells.

@@ -348,5 +348,13 @@ Runs
      - not recorded
      - 0 router violations, no antenna violation
      - not recorded
+   * - guard-demo, repair.tcl's last round (``FLOW_TO=final``) on a copy of run release13's ``route.odb`` at commit f8baf3c
+     - repair round, stopped on 2 nets over the antenna ratio as it must
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - not recorded
+     - not recorded
 
 Setup is at the slow corner in func. Up to placement the clocks are ideal and hold is not timed. From the clock tree on, hold is the worst over the slow and fast corners, and the last row is sign-off's, on extracted parasitics.
