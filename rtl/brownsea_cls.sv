@@ -52,11 +52,10 @@ module brownsea_cls #(
   // resets
   logic core_reset_n;
   logic axi_reset_n;
+  logic axi_reset_in_core_n;
+  logic core_reset_in_axi_n;
   logic core_link_reset_n;
   logic axi_link_reset_n;
-  logic link_reset_in_n;
-
-  assign link_reset_in_n = rst_n && axi_rst_n;
 
   reset_sync core_reset (
     .clk(clk),
@@ -72,20 +71,25 @@ module brownsea_cls #(
     .reset_out_n(axi_reset_n)
   );
 
-  // the command and completion toggles are cleared on both sides by either reset
+  // The toggle ends are cleared on both sides by either reset. Each side's link reset is its own
+  // synchronised reset and a synchronised copy of the other side's, never a second synchroniser of
+  // its own reset input, which could release a cycle apart from the first.
   reset_sync core_link_reset (
     .clk(clk),
-    .reset_in_n(link_reset_in_n),
+    .reset_in_n(axi_rst_n),
     .scan_mode(scan_mode),
-    .reset_out_n(core_link_reset_n)
+    .reset_out_n(axi_reset_in_core_n)
   );
 
   reset_sync axi_link_reset (
     .clk(axi_clk),
-    .reset_in_n(link_reset_in_n),
+    .reset_in_n(rst_n),
     .scan_mode(scan_mode),
-    .reset_out_n(axi_link_reset_n)
+    .reset_out_n(core_reset_in_axi_n)
   );
+
+  assign core_link_reset_n = core_reset_n && axi_reset_in_core_n;
+  assign axi_link_reset_n = axi_reset_n && core_reset_in_axi_n;
 
   // key links
   logic [3:0] key_valid;
