@@ -269,7 +269,7 @@ Registers are 32 bits wide and sit at word addresses. A write executes at the ri
      - ``CMD_POST``
      - WO
      -
-     - A write posts a command: opcode in bits 1:0, tag in bits 15:8. Reads return zero.
+     - A write posts a command: opcode in bits 1:0, tag in bits 15:8. Reads return zero with OKAY.
    * - 0x020
      - ``STATUS``
      - RO, W1C
@@ -289,7 +289,7 @@ Registers are 32 bits wide and sit at word addresses. A write executes at the ri
      - ``FREE_NODES``
      - RO
      - 0
-     - Free chain nodes, bits 9:0. 512 after initialisation.
+     - Free chain nodes, bits 9:0. Zero during the table initialisation and 512 after it.
    * - 0x038
      - ``LOOKUP_COUNT``
      - RO
@@ -306,7 +306,7 @@ Registers are 32 bits wide and sit at word addresses. A write executes at the ri
      - 0
      - Entries in hash bank b (b below ``NUM_BANKS``), bits 10:0.
 
-``CMD_KEY``, ``CMD_FLOW`` and ``CMD_RESULT`` take each byte whose strobe is set. ``CMD_POST`` and ``STATUS`` act on a write whatever its strobes. The core-domain figures (``FLOW_COUNT``, ``FREE_NODES``, ``LOOKUP_COUNT``, ``MISS_COUNT`` and ``BANK_COUNT``) read zero while the core is in reset and are cleared by a core reset.
+``CMD_KEY``, ``CMD_FLOW`` and ``CMD_RESULT`` take each byte whose strobe is set. ``CMD_POST`` and ``STATUS`` act on a write whatever its strobes. The core-domain figures (``FLOW_COUNT``, ``FREE_NODES``, ``LOOKUP_COUNT``, ``MISS_COUNT`` and ``BANK_COUNT``) read zero while the core is in reset and are cleared by a core reset. ``LOOKUP_COUNT`` and ``MISS_COUNT`` count a descriptor at the ``clk`` edge after its handshake, so a read that executes at that edge does not include it yet.
 
 STATUS register
 ~~~~~~~~~~~~~~~
@@ -331,7 +331,7 @@ STATUS register
      - Completions waiting to be read, 0 to 4.
    * - 16
      - ``CORE_RESET``
-     - Sticky. Set in every cycle in which the AXI side is out of reset and the core is in reset, so it is also set when ``axi_rst_n`` ends before ``rst_n``. A write with bit 16 set clears it, unless the core is still in reset.
+     - Sticky. The AXI side sees a core reset at every rising edge of ``axi_clk`` after the second one that samples ``rst_n`` low, up to the third one that samples it high. At each of those edges that comes after the edge at which the AXI ready outputs rose, ``CORE_RESET`` is set, and a write with bit 16 set leaves it set. At any other edge such a write clears it. The flag is therefore also set when ``axi_rst_n`` ends before ``rst_n``.
 
 Commands
 --------
@@ -453,7 +453,7 @@ Cases where requests meet
      - Returns zero (valid clear) and removes nothing.
    * - A post and a completion read executing at the same edge
      - Both take effect. ``OUTSTANDING`` first loses the read completion and then counts the post, so a post is accepted when ``OUTSTANDING`` was 4 and a completion is removed in that cycle.
-   * - A write of ``STATUS`` bit 16 while the core is in reset
+   * - A write of ``STATUS`` bit 16 at an edge at which the AXI side sees a core reset
      - ``CORE_RESET`` stays set.
    * - Two keys and an engine slot wanting the same cycle
      - The engine slot goes first when it is due. Otherwise the round-robin order decides.
@@ -461,7 +461,7 @@ Cases where requests meet
 Resets
 ------
 
-Each reset is taken on a rising edge of its own clock. It takes effect at the second rising edge of its clock that samples it low, and ends at the second rising edge that samples it high. The handshake outputs fall at the edge at which the reset takes effect. Every handshake output therefore changes only on a clock edge. The ready outputs rise in the cycle after the edge at which the reset ends, so the first transfer can complete at the next edge. While ``scan_mode`` is high the resets act directly.
+Each reset is taken on a rising edge of its own clock. It takes effect at the second rising edge of its clock that samples it low, and ends at the second rising edge that samples it high. The handshake outputs fall at the edge at which the reset takes effect. Every handshake output therefore changes only on a clock edge. The AXI ready outputs rise at the first rising edge of ``axi_clk`` after the edge at which the AXI reset ends, so the first transfer can complete at the edge after that. Table initialisation gives the edge at which the ``keyN_ready`` outputs rise after a core reset. While ``scan_mode`` is high the resets act directly.
 
 The command and completion transfers have one end in each domain, and each end is cleared by either reset through its own domain's synchroniser. The core-side ends are therefore cleared one or two ``clk`` cycles before the AXI-side ends, and released in the same way. The engine takes a command only while its own end is out of reset, and the AXI side accepts a completion only while the core is ready, so the skew between the two ends neither loses nor repeats a transfer.
 

@@ -154,7 +154,7 @@ Update engine
 
 The engine executes one command at a time, in posting order.
 
-Insert and delete start with an engine read slot. It reads the key's bucket in every bank, node 1 from copy A when the chain bank's slot 1 is a link, and from copy B either node 2, when node 1's slot 1 is a link, or the free-list head. The read returns each bucket's used slots and hits, the chain bank's slot 1, and both node words. The engine then decides, by the placement rules of the interface document, and sends one to three engine write slots, one slot in eight at most.
+Insert and delete start with an engine read slot, and ``SET_RESULT`` has none. The read slot reads the key's bucket in every bank, node 1 from copy A when the chain bank's slot 1 is a link, and from copy B either node 2, when node 1's slot 1 is a link, or the free-list head. The read returns each bucket's used slots and hits, the chain bank's slot 1, and both node words. The engine then decides, by the placement rules of the interface document, and sends one to three engine write slots, one slot in eight at most.
 
 A write slot writes at most one word in each SRAM, and each SRAM is written when the slot passes that SRAM's stage. A lookup ahead of a write slot sees the table entirely before it, and one behind sees it entirely after. A command that changes two words of the overflow copies uses two write slots, ordered so that every state between them is a complete table.
 
@@ -590,7 +590,7 @@ The following choices were made where the plan leaves the detail open:
 * Copy B reads the free-list head from ``engine_write.overflow_node`` at E7, while the engine still holds the bus.
 * The free-list head and ``FREE_NODES`` change at the grant of the slot that allocates or frees a node. ``BANK_COUNT`` and ``FLOW_COUNT`` change at the grant of the last slot.
 * A lookup is judged when it reads the result SRAM at E9, because E10 and E11 access no table.
-* A command is taken only when its read slot can be granted at the next edge. Taking it earlier only adds idle cycles before the read request, which nothing observes.
+* An insert or a delete is taken only when its read slot can be granted at the next edge. Taking it earlier only adds idle cycles before the read request, which nothing observes.
 
 The model leaves the following out:
 
