@@ -34,6 +34,19 @@ spare-plan-case: $(BUILD)/floorplan.odb flow/lib/spare_plan.tcl tests/cases/spar
 xcheck: $(BUILD)/synth.v
 	scripts/xcheck.sh $(BUILD)/synth.v build/xcheck
 
+# Each case holds the first stage of one reset synchroniser for an edge, as a late resolution would. The
+# sign-off bench cannot reach inside the design, so this bench stands apart. The top from before the link
+# resets took the other side's synchronised reset must fail it.
+.PHONY: reset-order reset-order-case
+reset-order:
+	scripts/reset_order.sh build/reset_order
+
+reset-order-case:
+	@mkdir -p build/reset_order_case
+	! RESET_ORDER_TOP=tests/cases/split_link_reset.sv scripts/reset_order.sh build/reset_order_case > build/reset_order_case/result 2>&1
+	grep -x "reset_order: axi_link_late fail" build/reset_order_case/result
+	grep -q "RESET ORDER FAIL: STATUS read 0x00010001" build/reset_order_case/axi_link_late.log
+
 ci:
 	scripts/ci.sh
 

@@ -23,6 +23,8 @@ rejects() {
 
 step function signoff run signoff/brownsea_cls.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 step xcheck-rejects-unreset rejects scripts/xcheck.sh tests/cases/xcheck_unreset.v build/xcheck-bad
+step reset-order make reset-order
+step reset-order-rejects-split make reset-order-case
 step place make place
 step xcheck make xcheck
 step early make early
