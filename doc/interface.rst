@@ -463,7 +463,7 @@ Resets
 
 Each reset is taken on a rising edge of its own clock. It takes effect at the second rising edge of its clock that samples it low, and ends at the second rising edge that samples it high. The handshake outputs fall at the edge at which the reset takes effect. Every handshake output therefore changes only on a clock edge. The AXI ready outputs rise at the first rising edge of ``axi_clk`` after the edge at which the AXI reset ends, so the first transfer can complete at the edge after that. Table initialisation gives the edge at which the ``keyN_ready`` outputs rise after a core reset. While ``scan_mode`` is high the resets act directly.
 
-The command and completion transfers have one end in each domain, and each end is cleared by either reset through its own domain's synchroniser. The core-side ends are therefore cleared one or two ``clk`` cycles before the AXI-side ends, and released in the same way. The engine takes a command only while its own end is out of reset, and the AXI side accepts a completion only while the core is ready, so the skew between the two ends neither loses nor repeats a transfer.
+The command and completion transfers have one end in each domain, and each end is cleared by either reset, on its own domain's clock. An end is released at the same edge as its own domain's logic after a reset of that domain alone, so ``CORE_RESET`` is never set by an AXI reset alone. The core-side ends are cleared one or two ``clk`` cycles before the AXI-side ends, and released in the same way. The engine takes a command only while its own end is out of reset, and the AXI side accepts a completion only while the core is ready, so the skew between the two ends neither loses nor repeats a transfer.
 
 .. list-table::
    :header-rows: 1

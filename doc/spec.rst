@@ -224,15 +224,15 @@ Each domain's reset passes through a ``reset_sync``, two flip-flops that assert 
      - ``axi_clk``
      - Register file, command queue, completion tracking.
    * - core link reset
-     - ``rst_n`` and ``axi_rst_n``
+     - core reset and ``axi_rst_n``
      - ``clk``
      - Core-side ends of the command and completion toggles.
    * - AXI link reset
-     - ``rst_n`` and ``axi_rst_n``
+     - AXI reset and ``rst_n``
      - ``axi_clk``
      - AXI-side ends of the toggles.
 
-Both ends of every toggle pair are cleared when either reset is asserted, each released by its own domain's synchroniser, so a reset of one domain alone can neither replay a command nor start one from cleared registers.
+Both ends of every toggle pair are cleared when either reset is asserted, each released on its own domain's clock, so a reset of one domain alone can neither replay a command nor start one from cleared registers. A link reset is the AND of its domain's synchronised reset and the other reset input passed through a ``reset_sync`` on the same clock. Each reset input therefore has exactly one synchroniser on each clock. Two synchronisers of one input could release a cycle apart, since their first stages may resolve a changing input at different edges, and a link reset released before or after its own domain's reset would look like a reset of the other domain. With one synchroniser, a domain's reset and its link reset release at the same edge after a reset of that domain alone.
 
 A core reset cancels the command in flight and every queued command. The register file turns each of them into a ``CANCELLED`` completion and sets ``CORE_RESET``, and the table is initialised again.
 
@@ -457,18 +457,18 @@ The ordering between software, the command queue, the update engine and the look
      - Time
    * - Command transfer
      - Queue of two, three command identities, one link reset for both toggle ends
-     - 64,447
-     - 514,540
-     - 1 s
+     - 65,410
+     - 520,960
+     - under 1 s
    * - Command transfer, qualified toggles
      - As above, four synchronizers, each end ignoring the other while it is in reset
-     - 67,197
-     - 543,949
-     - under 1 s
+     - 68,196
+     - 550,609
+     - 1 s
    * - Command transfer, larger
      - Queue of three, four identities, engine phases of up to three cycles
-     - 1,086,183
-     - 9,300,527
+     - 1,095,939
+     - 9,365,567
      - 15 s
    * - Table pipeline
      - Two banks, two buckets per bank, two chain nodes, seven keys, result word with the last write slot
@@ -486,7 +486,7 @@ Every run above ends with no error. ``make model`` takes about two minutes inclu
 Command transfer model
 ~~~~~~~~~~~~~~~~~~~~~~
 
-One step of the model is one rising edge of ``clk``, and every second step is also an ``axi_clk`` edge. Software makes at most one register write and one register read in each ``axi_clk`` cycle. A post is a single write, and the orderings of AW and W are left to the testbench. ``axi_regs`` holds a tracking queue of two entries, offers the oldest queued command with a toggle and holds its data until the acknowledge. ``update_engine`` takes a command, runs a read phase and a write phase of one or two cycles each, and returns a completion with a toggle. The table initialisation lasts one cycle. These lengths are shorter than those of the RTL, so that a reset can fall at every position relative to each phase boundary. No result depends on them. The larger run confirms this for the phases, and a run with a four-cycle initialisation (86,799 states) for the initialisation. Each reset input stays low for at least four ``clk`` cycles, may change at any ``clk`` edge, and may overlap the other in any way. Each ``reset_sync`` is two flip-flops on its own clock, as the wrapper is. ``scan_mode`` is not modelled.
+One step of the model is one rising edge of ``clk``, and every second step is also an ``axi_clk`` edge. Software makes at most one register write and one register read in each ``axi_clk`` cycle. A post is a single write, and the orderings of AW and W are left to the testbench. ``axi_regs`` holds a tracking queue of two entries, offers the oldest queued command with a toggle and holds its data until the acknowledge. ``update_engine`` takes a command, runs a read phase and a write phase of one or two cycles each, and returns a completion with a toggle. The table initialisation lasts one cycle. These lengths are shorter than those of the RTL, so that a reset can fall at every position relative to each phase boundary. No result depends on them. The larger run confirms this for the phases, and a run with a four-cycle initialisation (87,762 states) for the initialisation. Each reset input stays low for at least four ``clk`` cycles, may change at any ``clk`` edge, and may overlap the other in any way. Each ``reset_sync`` is two flip-flops on its own clock, as the wrapper is, and each link synchronizer takes the other domain's reset input, as in the RTL. Every synchronizer takes its input's new value at the first edge after the change, so the model does not cover a first stage that resolves late. ``scan_mode`` is not modelled.
 
 The model checks the following properties:
 
@@ -538,7 +538,7 @@ The counterexample in which software reads a wrong status is 21 edges long. It a
    * - 12
      - Software reads the completion of C1 with the status ``OK``.
 
-Two fixes were checked, and both pass. The first clears and releases both ends of every toggle pair with one synchronizer clocked by ``axi_clk`` on ``rst_n & axi_rst_n``. Every ``axi_clk`` edge is also a ``clk`` edge, so both ends change at the same edge, and the core-side flip-flops take this reset as an asynchronous reset timed between the related clocks. This needs three ``reset_sync`` instances instead of four. The core side still tells an AXI reset alone by the link reset being low while ``core_reset_n`` is high. The second keeps four synchronizers, and each side ignores the other side's toggles while the other side's link reset is asserted. The design takes the second, which keeps the four synchronizers of the plan. The AXI side takes no acknowledge and no completion, and offers no command, while the core-side ends are in reset. The core side needs no such rule, because its ends are always cleared first and released first, and the AXI-side toggles read zero while they are in reset. The minimum reset lengths make the two ends' resets overlap, so neither end can be released before the other has been cleared.
+Two fixes were checked, and both pass. The first clears and releases both ends of every toggle pair with the AXI link reset, which both resets reach through synchronizers clocked by ``axi_clk``. Every ``axi_clk`` edge is also a ``clk`` edge, so both ends change at the same edge, and the core-side flip-flops take this reset as an asynchronous reset timed between the related clocks. This needs three ``reset_sync`` instances instead of four. The core side still tells an AXI reset alone by the link reset being low while ``core_reset_n`` is high. The second keeps four synchronizers, and each side ignores the other side's toggles while the other side's link reset is asserted. The design takes the second, which keeps the four synchronizers of the plan. The AXI side takes no acknowledge and no completion, and offers no command, while the core-side ends are in reset. The core side needs no such rule, because its ends are always cleared first and released first, and the AXI-side toggles read zero while they are in reset. The minimum reset lengths make the two ends' resets overlap, so neither end can be released before the other has been cleared.
 
 Observations
 ^^^^^^^^^^^^

@@ -42,7 +42,7 @@ var
   axi_rst_low: low_count_t;
   axi_edge: boolean;
 
-  -- reset_sync instances
+  -- reset_sync instances; each link synchronizer takes the other side's reset input
   core_sync: synchronizer_t;
   core_link_sync: synchronizer_t;
   axi_sync: synchronizer_t;
@@ -84,22 +84,22 @@ begin
   return core_sync.second;
 end;
 
+function axi_link_reset_n(): boolean;
+begin
+  return axi_sync.second & axi_link_sync.second;
+end;
+
 function core_link_reset_n(): boolean;
 begin
   if SHARED_LINK_RESET then
-    return axi_link_sync.second;
+    return axi_link_reset_n();
   endif;
-  return core_link_sync.second;
+  return core_sync.second & core_link_sync.second;
 end;
 
 function axi_reset_n(): boolean;
 begin
   return axi_sync.second;
-end;
-
-function axi_link_reset_n(): boolean;
-begin
-  return axi_link_sync.second;
 end;
 
 function engine_busy(): boolean;
@@ -522,10 +522,10 @@ begin
   was_axi_up := axi_reset_n();
   was_axi_link_up := axi_link_reset_n();
   advance_synchronizer(core_sync, next_rst_n);
-  advance_synchronizer(core_link_sync, next_rst_n & next_axi_rst_n);
+  advance_synchronizer(core_link_sync, next_axi_rst_n);
   if axi_edge then
     advance_synchronizer(axi_sync, next_axi_rst_n);
-    advance_synchronizer(axi_link_sync, next_rst_n & next_axi_rst_n);
+    advance_synchronizer(axi_link_sync, next_rst_n);
   endif;
 
   -- resets asserted at this edge clear their registers at once
