@@ -24,7 +24,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - passed: pipeline model, and ``test=fill`` in run full2
    * - A reset of one domain alone left the request and acknowledge toggles unequal, so the core replayed the last command or executed cleared command registers.
      - high
-     - Both ends of every toggle pair are cleared by either reset, each released by its own synchroniser. A core reset cancels the command in flight and sets ``CORE_RESET``.
+     - Both ends of every toggle pair are cleared by either reset, each released on its own domain's clock. A core reset cancels the command in flight and sets ``CORE_RESET``.
      - Message model; bench run ``test=resets`` (each reset alone at both toggle parities and in each cycle of a transfer).
      - passed: message model, and ``test=reset_sweep`` in run full2
    * - SRAM input hold of about 1.0 ns on write data and mask would need delay chains on about 1,024 pins, over half the hold-buffer budget, and the later ban on delay cells would break the ECO's 5% limit.

@@ -398,7 +398,7 @@ In the functional mode ``rst_n`` and ``axi_rst_n`` are asynchronous. The block b
 Resets
 ------
 
-``rst_n`` and ``axi_rst_n`` are active low and may be asserted and released at any time, in either order. The block synchronises each to its own clock, and no port accepts a transfer while the logic behind it is in reset. ``rst_n`` must stay low for at least 4 cycles of ``clk`` and ``axi_rst_n`` for at least 2 cycles of ``axi_clk``. After ``rst_n`` the block initialises its table for up to 1,100 cycles of ``clk``, and software reads ``STATUS.READY`` before it posts commands. The Brownsea-CLS interface document, section Resets, gives the effect of each reset at the ports.
+``rst_n`` and ``axi_rst_n`` are active low and may be asserted and released at any time, in either order. The block synchronises each to both clocks, and no port accepts a transfer while the logic behind it is in reset. ``rst_n`` must stay low for at least 4 cycles of ``clk`` and ``axi_rst_n`` for at least 2 cycles of ``axi_clk``. After ``rst_n`` the block initialises its table for up to 1,100 cycles of ``clk``, and software reads ``STATUS.READY`` before it posts commands. The Brownsea-CLS interface document, section Resets, gives the effect of each reset at the ports.
 
 Test
 ----

@@ -425,6 +425,29 @@ The top-level bench drives only the block's ports and checks every descriptor, c
    * - ``test=random``
      - Random traffic and commands at two seeds, one with ``axi_clk`` at zero skew.
 
+A second bench, ``tb/reset_order_tb.sv``, is the only one that reaches inside the design, which the sign-off bench may not do. Each of its four cases releases one reset alone and holds the first stage of one synchroniser of that domain for one more edge, as a late resolution of a changing input leaves it. It then requires ``STATUS`` to read as the interface gives it, ``CORE_RESET`` clear after an AXI reset and set after a core reset, and an insert to complete and be looked up. ``make reset-order`` runs it, and ``make reset-order-case`` requires it to fail on the top as it stood before each link reset took the other domain's synchronised reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Reset released
+     - First stage held one edge longer
+   * - ``axi_link_late``
+     - ``axi_rst_n``
+     - ``axi_link_reset``
+   * - ``axi_reset_late``
+     - ``axi_rst_n``
+     - ``axi_reset``
+   * - ``core_link_late``
+     - ``rst_n``
+     - ``core_link_reset``
+   * - ``core_reset_late``
+     - ``rst_n``
+     - ``core_reset``
+
+A stage whose input did not change keeps its value through the hold, as it would in silicon. With the mended synchronisers that is so for ``axi_link_reset`` after an AXI reset alone and for ``core_link_reset`` after a core reset alone.
+
 Assertions in the RTL check the SRAM write-data loading rule in every channel, the engine's hold of its write bus, and the queue counts of the register file, in every run. The project's own scripts check what sign-off does not measure: a four-state simulation of the synthesized netlist in Icarus with no unknown control output after reset, a scan shift through every chain of the final netlist, the hold-buffer share of cell area, and the floorplan, keep-out, pin and scan targets of the placed and routed database.
 
 Surviving mutants
