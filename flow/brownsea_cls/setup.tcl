@@ -171,6 +171,8 @@ set capacitance_scale(fast) 0.88
 set routed_slew_margin 10
 set routed_cap_margin 10
 set routed_setup_margin 0.05
+# a driver slower than this on a path short of the setup margin is upsized or buffered (electrical.tcl)
+set routed_setup_slew 1.0
 # On the flow's extraction no worst slack of release 1.0 read more than 7 ps above sign-off's, in any
 # corner or mode (record "Hand-off views"), so the routed repair keeps 30 ps of hold. The ECO keeps
 # release 1.0's 60 ps, since it is timed with the late release's Liberty and capacitance.

@@ -43,10 +43,12 @@ proc read_flow_constraints {} {
   unset_path_exceptions -from [get_ports scan_in*]
   unset_input_delay $test_inputs
   set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports {rst_n scan_in*}]
-  set_input_delay {*}[at_mean_arrival axi_clk] -max 0.0 [get_ports axi_rst_n]
-  # In the test modes axi_clk comes without its 0.5 ns port window, which here delays the capture
-  # only, so the reset's hold starts 0.5 ns late to match.
-  set_input_delay {*}[at_mean_arrival axi_clk] -min 0.5 [get_ports axi_rst_n]
+  # axi_rst_n reaches the first stages of an axi_clk and of a clk synchroniser. In the test modes axi_clk
+  # comes without its 0.5 ns port window, which here delays the axi_clk capture alone, so the axi_clk
+  # stage is timed 0.5 ns harder than in sign-off's shift mode and the clk stage as there. Its hold
+  # started 0.5 ns late in release 1.3, when a gate stood before the clk stage, and run release14 missed
+  # the clk stage's hold by 11 ps in the shift and capture modes.
+  set_input_delay {*}[at_mean_arrival axi_clk] 0.0 [get_ports axi_rst_n]
   # rst_n also reaches the first stage of an axi_clk synchroniser, whose capture the window delays
   # by 0.5 ns that no offset at rst_n can take back; sign-off's shift mode times that one path.
   set_false_path -hold -from [get_ports rst_n] -to [get_clocks axi_clk]

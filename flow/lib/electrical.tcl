@@ -74,6 +74,25 @@ foreach inst [$block getInsts] {
   }
 }
 puts "electrical: $slow_pins SRAM pins within ${routed_slew_margin}% of their slew limit of $macro_slew_limit ns"
+
+# Slow drivers on the paths short of the setup margin count too. repair_timing times the nets that it
+# changes without wire parasitics and found no buffering for them (RSZ-0075), so that each round of run
+# release14 left result.ram_0's A_MEN short, at last by 0.24 ns through an o21ai_1 on a 270 um wire.
+set slow_drivers 0
+foreach path_end [find_timing_paths -path_delay max -slack_max $routed_setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $routed_setup_slew} {
+      continue
+    }
+    set driver [sta::sta_to_db_pin $pin]
+    if {$driver ne "NULL" && [lsearch -exact $near $driver] < 0} {
+      lappend near $driver
+      incr slow_drivers
+    }
+  }
+}
+puts "electrical: $slow_drivers drivers over $routed_setup_slew ns of slew on paths within $routed_setup_margin ns of setup"
 set drivers $near
 
 foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)\s*$} $violators] {
