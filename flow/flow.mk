@@ -157,8 +157,8 @@ $(1)/views/$(FLOW_BLOCK)_%.lib: $(1)/final.odb $(1)/views/$(FLOW_BLOCK)_%.spef $
 	$$(call view_session,$$@,$(1),FLOW_VIEW=liberty FLOW_CORNER=$$* $(3))
 	mv $$@.partial $$@
 
-$(1)/views/$(FLOW_BLOCK).%.sdc: $(1)/final.odb $(1)/views/$(FLOW_BLOCK)_typical.spef $(view_timing_inputs) $(2)
-	$$(call view_session,$$@,$(1),FLOW_VIEW=constraints FLOW_CORNER=typical FLOW_MODE=$$* $(3))
+$(1)/views/$(FLOW_BLOCK).%.sdc: $(1)/final.odb $(foreach corner,$(view_corners),$(1)/views/$(FLOW_BLOCK)_$(corner).spef) $(view_timing_inputs) $(2)
+	$$(call view_session,$$@,$(1),FLOW_VIEW=constraints FLOW_MODE=$$* $(3))
 	mv $$@.partial $$@
 endef
 

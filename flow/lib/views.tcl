@@ -60,9 +60,21 @@ switch $view {
   }
 }
 
-# One corner a session: with several corners loaded, write_timing_model gives the fast view the slow
-# corner's clock-to-output.
-set corner $::env(FLOW_CORNER)
+# One corner a session for the Liberty: with several corners loaded, write_timing_model gives the fast
+# view the slow corner's clock-to-output. The SDC is written with the three corners loaded, so that each
+# clock's reference register is the one nearest the mean arrival at every corner, since sign-off counts
+# the budgets from each corner's own mean. Chosen at typical alone, the register read the frozen build's
+# key input setup 16.5 ps optimistic at slow in run release14.
+if {$view eq "constraints"} {
+  set corners {slow typical fast}
+  define_corners {*}$corners
+  set scene_option(slow) {-corner slow}
+  set scene_option(typical) {-corner typical}
+  set scene_option(fast) {-corner fast}
+} else {
+  set corners [list $::env(FLOW_CORNER)]
+  set scene_option($corners) {}
+}
 if {[info exists ::env(ECO_KIT)]} {
   # the late release's Liberty, with its banned cells' own Liberty only while the database holds one
   set release $::env(ECO_KIT)
@@ -74,13 +86,15 @@ if {[info exists ::env(ECO_KIT)]} {
       break
     }
   }
-  set cells [file tail [lindex $liberty($corner) 0]]
-  read_liberty $release/$cells
-  if {$holds_banned} {
-    read_liberty $release/[regsub {^sg13g2_stdcell_} $cells sg13g2_stdcell_banned_]
-  }
-  foreach file [lrange $liberty($corner) 1 end] {
-    read_liberty $file
+  foreach corner $corners {
+    set cells [file tail [lindex $liberty($corner) 0]]
+    read_liberty {*}$scene_option($corner) $release/$cells
+    if {$holds_banned} {
+      read_liberty {*}$scene_option($corner) $release/[regsub {^sg13g2_stdcell_} $cells sg13g2_stdcell_banned_]
+    }
+    foreach file [lrange $liberty($corner) 1 end] {
+      read_liberty {*}$scene_option($corner) $file
+    }
   }
 
   # the release's layer capacitance in the database's technology, as the ECO's own timing takes it
@@ -96,8 +110,10 @@ if {[info exists ::env(ECO_KIT)]} {
     $layer setEdgeCapacitance $edge_capacitance
   }
 } else {
-  foreach file $liberty($corner) {
-    read_liberty $file
+  foreach corner $corners {
+    foreach file $liberty($corner) {
+      read_liberty {*}$scene_option($corner) $file
+    }
   }
 }
 set ::clock_tree_built 1
@@ -105,8 +121,10 @@ set ::clock_tree_built 1
 # The parasitics come ahead of the constraints, since the SDC measures the clocks' mean arrival as it
 # is read. The Liberty reads them again afterwards, because the timer keeps each net's reduced model
 # from before the SDC's loads (27 ps on the clock-to-output at typical).
-set spef $views/${design}_$corner.spef
-read_spef $spef
+foreach corner $corners {
+  set spef $views/${design}_$corner.spef
+  read_spef {*}$scene_option($corner) $spef
+}
 if {$view eq "liberty"} {
   # write_timing_model counts a clock port's driving cell into every arc, so the clock ports get none here
   rename set_driving_cell set_driving_cell_sdc
