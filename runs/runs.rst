@@ -356,5 +356,37 @@ Runs
      - not recorded
      - not recorded
      - not recorded
+   * - release14a, ``make signoff`` of commit 68fde6d (release 1.4's mended RTL) from an empty ``build/``, stopped after the frozen sign-off failed ``slack`` (record "Release 1.4")
+     - GDS, sign-off failed
+     - -0.239
+     - -0.239
+     - -0.011 in shift and capture (``axi_rst_n`` into ``core_link_reset``)
+     - 278
+     - 0 router violations
+     - not recorded
+   * - release14, ``make signoff`` of commit fb5df62 from an empty ``build/``, resumed once at commit 239014c after the views check stopped, release 1.4, and its ``--release`` (record "Release 1.4")
+     - GDS, sign-off, release
+     - +0.185
+     - 0
+     - +0.034 (1,759 hold cells, 2.56%)
+     - 278
+     - 0 (DRC deck clean)
+     - 624,995
+   * - ECO in run release14, and its ``--release``
+     - ECO, GDS, sign-off, release
+     - +0.239
+     - 0
+     - +0.055 (1,973 hold cells, 2.84%)
+     - not recorded
+     - 0 (DRC deck clean)
+     - 633,100
+   * - metal-only fix in run release14, and its ``--release``
+     - GDS, sign-off, release
+     - +0.239
+     - 0
+     - +0.057
+     - not recorded
+     - 0 (DRC deck clean)
+     - 633,100
 
 Setup is at the slow corner in func. Up to placement the clocks are ideal and hold is not timed. From the clock tree on, hold is the worst over the slow and fast corners, and the last row is sign-off's, on extracted parasitics.
