@@ -111,6 +111,17 @@ Then, in the same clone and on the same databases, ``signoff run --release`` ran
   PASS  record       22 of 22 items passed, 0 s
   SIGNOFF PASS brownsea_cls_metal: 31 passed; not applicable: rebuilt, levels, faults
 
+``make checksums`` in the same clone gave these for the final databases and streams, against which a rebuild of release 1.4 can be compared.
+
+::
+
+  de93c205a268a0d639cf424fa3ed507195b19b61e3fb75f2c21b6c27520f3c46  build/brownsea_cls/final.odb
+  faa0ab3d8eb60efb1cf573b4210c4a90081ca980c97e25c12f32604996fd6555  build/brownsea_cls/final.gds
+  f1f32cd7a1fcae402a6d72a53c234dce52f781f6127968b9a7be5cfb75c55132  build/brownsea_cls_eco/final.odb
+  5f6d424f4d4f7b9daf9870833d2db9f158f1cb5fe2c7952e4b9a3f409bf5f752  build/brownsea_cls_eco/final.gds
+  a9a41649dc9abae53c3627a4ae08d74790267357de904b48b7c024487c3d457b  build/brownsea_cls_metal/final.odb
+  4b80de4082dccd902aac2370f6b82783e5d755e4b07335f6e65767e2ba07ac0d  build/brownsea_cls_metal/final.gds
+
 Results
 -------
 
