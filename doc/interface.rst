@@ -289,7 +289,7 @@ Registers are 32 bits wide and sit at word addresses. A write executes at the ri
      - ``FREE_NODES``
      - RO
      - 0
-     - Free chain nodes, bits 9:0. Zero during the table initialisation and 512 after it.
+     - Free chain nodes, bits 9:0. Zero during the table initialisation and 512 after it. A read that executes at the edge at which ``READY`` rises already returns 512.
    * - 0x038
      - ``LOOKUP_COUNT``
      - RO
