@@ -50,6 +50,26 @@ reset-order-case:
 ci:
 	scripts/ci.sh
 
+# Antennas on each build's stream, read with the SRAMs' own wires and gates, which check_antennas does not
+# see, by a stricter run-time copy of the kit's deck. Each run takes over half an hour. The case, one
+# inverter with a long Metal1 wire on its input, must be named.
+ANTENNA_OUT ?= build/antenna
+.PHONY: antenna-strict eco-antenna-strict metal-antenna-strict antenna-strict-case
+antenna-strict: $(BUILD)/final.gds scripts/antenna_strict.sh scripts/antenna_report.py
+	scripts/antenna_strict.sh $< $(DESIGN) $(ANTENNA_OUT)/frozen
+
+eco-antenna-strict: $(ECO_BUILD)/final.gds scripts/antenna_strict.sh scripts/antenna_report.py
+	scripts/antenna_strict.sh $< $(DESIGN) $(ANTENNA_OUT)/eco
+
+metal-antenna-strict: $(METAL_BUILD)/final.gds scripts/antenna_strict.sh scripts/antenna_report.py
+	scripts/antenna_strict.sh $< $(DESIGN) $(ANTENNA_OUT)/metal
+
+antenna-strict-case: tests/cases/antenna_wire.py scripts/antenna_strict.sh scripts/antenna_report.py
+	@mkdir -p $(ANTENNA_OUT)/case
+	$(PYTHON_EXE) tests/cases/antenna_wire.py $(ANTENNA_OUT)/case/antenna_wire.gds
+	! scripts/antenna_strict.sh $(ANTENNA_OUT)/case/antenna_wire.gds antenna_wire $(ANTENNA_OUT)/case > $(ANTENNA_OUT)/case/result 2>&1
+	grep "gate at .*: Ant.b_Metal1 ratio 414" $(ANTENNA_OUT)/case/result
+
 # The sign-off command and the project's own checks of what it does not measure, for the frozen build,
 # the ECO's build beside it under make -j2, and the metal-only fix on the ECO's build
 # (SIGNOFF_FLAGS=--record writes runs/signoff.csv from these runs). Every check is a target of this make,
@@ -62,7 +82,7 @@ signoff: eco-signoff frozen-signoff metal-signoff
 frozen-signoff: frozen-signoff-run xcheck scan-shift scan-shift-case hold-buffers hold-buffers-case check-floorplan-case \
   power-sources-check views-check views-check-case views-check-signoff-case check-abstract-case check-power-netlist-case \
   route-keepout route-keepout-case clock-report clock-report-case ties-check ties-check-case cell-kinds \
-  spare-plan-case spares-check spares-check-case hold-paths hold-paths-case
+  spare-plan-case spares-check spares-check-case hold-paths hold-paths-case antenna-strict antenna-strict-case
 	openroad -exit -no_init -threads $(CORES) scripts/check_floorplan.tcl -db $(BUILD)/final.odb
 
 frozen-signoff-run: finish views
@@ -70,7 +90,7 @@ frozen-signoff-run: finish views
 
 eco-signoff: eco-signoff-run eco-views-check eco-clock-report eco-scan-shift eco-scan-shift-case eco-power-sources-check \
   eco-route-keepout eco-route-keepout-case eco-ties-check eco-ties-check-case eco-cell-kinds \
-  eco-spares-check eco-spares-check-case eco-hold-paths eco-hold-paths-case
+  eco-spares-check eco-spares-check-case eco-hold-paths eco-hold-paths-case eco-antenna-strict
 	openroad -no_init -exit -threads $(ECO_THREADS) -db $(ECO_BUILD)/final.odb scripts/check_hold_buffers.tcl
 	openroad -no_init -exit -threads $(ECO_THREADS) -db $(ECO_BUILD)/final.odb scripts/check_floorplan.tcl
 

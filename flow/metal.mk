@@ -10,7 +10,7 @@ metal_inputs := $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.slow.spef $(eco_kit_fi
   flow/lib/eco_timing.tcl flow/lib/timing.tcl flow/lib/constraints.tcl $(flow_setup) $(flow_constraints)
 metal_vars := -D frozen=$(ECO_FROZEN) -D eco=$(ECO_BUILD) -D metal=$(METAL_BUILD) -D release=$(ECO_KIT)
 
-.PHONY: metal-fix metal-signoff
+.PHONY: metal-fix metal-signoff metal-signoff-run
 
 # two spare inverters in series in one net
 metal-fix: $(METAL_BUILD)/final.gds
@@ -29,5 +29,7 @@ $(METAL_BUILD)/final.gds: $(METAL_BUILD)/final.odb flow/lib/gds.py
 	  > $(METAL_BUILD)/gds.log 2>&1 || (tail -20 $(METAL_BUILD)/gds.log; false)
 	mv $@.partial $@
 
-metal-signoff: $(METAL_BUILD)/final.gds
+metal-signoff: metal-signoff-run metal-antenna-strict
+
+metal-signoff-run: $(METAL_BUILD)/final.gds
 	signoff run signoff/$(FLOW_BLOCK)_metal.toml -j $(ECO_THREADS) $(SIGNOFF_FLAGS) $(metal_vars) --out $(METAL_SIGNOFF)

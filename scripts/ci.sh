@@ -25,6 +25,7 @@ step function signoff run signoff/brownsea_cls.toml -j 8 --only lock,design,benc
 step xcheck-rejects-unreset rejects scripts/xcheck.sh tests/cases/xcheck_unreset.v build/xcheck-bad
 step reset-order make reset-order
 step reset-order-rejects-split make reset-order-case
+step antenna-rejects-wire make antenna-strict-case
 step place make place
 step xcheck make xcheck
 step early make early
