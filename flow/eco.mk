@@ -8,6 +8,12 @@ eco_env := FLOW_BLOCK=$(FLOW_BLOCK) FLOW_BUILD=$(ECO_BUILD) ECO_FROZEN=$(ECO_FRO
 eco_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 eco_kit_files := $(foreach corner,$(eco_corners),$(ECO_KIT)/sg13g2_stdcell_$(corner).lib $(ECO_KIT)/sg13g2_stdcell_banned_$(corner).lib) \
   $(ECO_KIT)/sg13g2_tech.lef $(ECO_KIT)/sg13g2_stdcell.lef $(ECO_KIT)/IHP_rcx_patterns.rules
+# the flow's copies of the release's standard cells, with no fanout load on the antenna diode (flow.mk)
+eco_liberty_copies := $(foreach corner,$(eco_corners),$(flow_liberty)/release/sg13g2_stdcell_$(corner).lib)
+$(flow_liberty)/release/%.lib: $(ECO_KIT)/%.lib
+	@mkdir -p $(@D)
+	$(call diode_fanout,$<,$@)
+
 eco_lefs := $(ECO_KIT)/sg13g2_tech.lef $(ECO_KIT)/sg13g2_stdcell.lef $(kit)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 eco_vars := -D frozen=$(ECO_FROZEN) -D eco=$(ECO_BUILD) -D release=$(ECO_KIT)
 
@@ -24,9 +30,9 @@ $(eco_kit_files) &: scripts/kit_release.py
 # parasitics extracted with the release's rules in a session of its own.
 eco: $(ECO_BUILD)/final.gds
 
-eco_round_inputs := $(eco_kit_files) flow/lib/eco.tcl flow/lib/eco_timing.tcl flow/lib/electrical.tcl flow/lib/timing.tcl \
+eco_round_inputs := $(eco_kit_files) $(eco_liberty_copies) flow/lib/eco.tcl flow/lib/block_diodes.tcl flow/lib/eco_timing.tcl flow/lib/electrical.tcl flow/lib/timing.tcl \
   flow/lib/constraints.tcl $(flow_setup) $(flow_constraints)
-eco_extract_inputs := $(eco_kit_files) flow/lib/eco_extract.tcl flow/lib/eco_timing.tcl flow/lib/timing.tcl \
+eco_extract_inputs := $(eco_kit_files) $(eco_liberty_copies) flow/lib/eco_extract.tcl flow/lib/eco_timing.tcl flow/lib/timing.tcl \
   flow/lib/constraints.tcl $(flow_setup) $(flow_constraints)
 eco_openroad = $(eco_env) openroad -no_init -exit -threads $(ECO_THREADS)
 

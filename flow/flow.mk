@@ -15,6 +15,20 @@ flow_views := $(kit)/sg13g2_stdcell/lef/sg13g2_tech.lef $(kit)/sg13g2_stdcell/le
   $(kit)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 flow_cells := $(kit)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(kit)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 flow_constraints := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+
+# Sign-off sets the antenna diodes aside when it counts fanout, while the kit's Liberty gives each pin a
+# fanout load of one, so that repair would buffer the SRAMs' nets for their diodes. The flow's sessions
+# read run-time copies of the standard cells' views in which the diode's pin has none (load.tcl).
+flow_liberty := build/flow_liberty
+flow_liberty_copies := $(addprefix $(flow_liberty)/,$(notdir $(filter %/sg13g2_stdcell_slow_1p08V_125C.lib %/sg13g2_stdcell_fast_1p32V_m40C.lib,$(flow_views))))
+flow_cell_views := $(flow_views) $(flow_liberty_copies)
+diode_fanout = sed '/^  cell (sg13g2_antennanp) {/,/^    pin (A) {/ s/^    pin (A) {/&\n      fanout_load : 0;/' $(1) > $(2).partial \
+  && test "$$(grep -c '^      fanout_load : 0;' $(2).partial)" = 1 && mv $(2).partial $(2)
+
+$(flow_liberty)/%.lib: $(kit)/sg13g2_stdcell/lib/%.lib
+	@mkdir -p $(@D)
+	$(call diode_fanout,$<,$@)
+
 flow_modes := func shift capture
 
 .PHONY: synth floorplan place clock groute route repair timing-final finish views picture timing-place FORCE
@@ -35,29 +49,29 @@ timing-place: $(foreach mode,$(flow_modes),$(FLOW_BUILD)/place.$(mode).timing)
 $(FLOW_BUILD)/synth.stamp: FORCE
 	@$(flow_stamp) $@ NUM_BANKS=$(NUM_BANKS) $(flow_design) $(flow_setup) flow/lib/synth.tcl $(flow_views)
 
-$(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.v FORCE
+$(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.v $(flow_liberty_copies) FORCE
 	@$(flow_stamp) $@ $< $(flow_setup) flow/$(FLOW_BLOCK)/floorplan.tcl \
-	  flow/lib/load.tcl flow/lib/timing.tcl flow/lib/floorplan.tcl $(flow_views)
+	  flow/lib/load.tcl flow/lib/timing.tcl flow/lib/floorplan.tcl $(flow_cell_views)
 
-$(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.odb FORCE
+$(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.odb $(flow_liberty_copies) FORCE
 	@$(flow_stamp) $@ $< $(flow_setup) flow/lib/load.tcl flow/lib/timing.tcl flow/lib/constraints.tcl \
-	  flow/lib/place.tcl flow/lib/scan.tcl flow/lib/ties.tcl flow/lib/spare_plan.tcl flow/lib/spares.tcl $(flow_constraints) $(flow_views)
+	  flow/lib/place.tcl flow/lib/scan.tcl flow/lib/ties.tcl flow/lib/spare_plan.tcl flow/lib/spares.tcl $(flow_constraints) $(flow_cell_views)
 
-$(FLOW_BUILD)/clock.stamp: $(FLOW_BUILD)/place.odb FORCE
+$(FLOW_BUILD)/clock.stamp: $(FLOW_BUILD)/place.odb $(flow_liberty_copies) FORCE
 	@$(flow_stamp) $@ $< $(flow_setup) flow/lib/load.tcl flow/lib/timing.tcl flow/lib/constraints.tcl \
-	  flow/lib/clock.tcl flow/$(FLOW_BLOCK)/clock.tcl $(flow_constraints) $(flow_views)
+	  flow/lib/clock.tcl flow/$(FLOW_BLOCK)/clock.tcl $(flow_constraints) $(flow_cell_views)
 
-$(FLOW_BUILD)/groute.stamp: $(FLOW_BUILD)/clock.odb FORCE
+$(FLOW_BUILD)/groute.stamp: $(FLOW_BUILD)/clock.odb $(flow_liberty_copies) FORCE
 	@$(flow_stamp) $@ $< $(flow_setup) flow/lib/load.tcl flow/lib/timing.tcl flow/lib/constraints.tcl \
-	  flow/lib/groute.tcl $(flow_constraints) $(flow_views)
+	  flow/lib/groute.tcl flow/lib/block_diodes.tcl $(flow_constraints) $(flow_cell_views)
 
-$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/groute.odb FORCE
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/groute.odb $(flow_liberty_copies) FORCE
 	@$(flow_stamp) $@ $< $(flow_setup) flow/lib/load.tcl flow/lib/timing.tcl flow/lib/constraints.tcl \
-	  flow/lib/route.tcl $(flow_constraints) $(flow_views)
+	  flow/lib/route.tcl $(flow_constraints) $(flow_cell_views)
 
-$(FLOW_BUILD)/repair.stamp: $(FLOW_BUILD)/route.odb FORCE
+$(FLOW_BUILD)/repair.stamp: $(FLOW_BUILD)/route.odb $(flow_liberty_copies) FORCE
 	@$(flow_stamp) $@ $< $(flow_setup) flow/lib/load.tcl flow/lib/timing.tcl flow/lib/constraints.tcl \
-	  flow/lib/repair.tcl flow/lib/extract.tcl flow/lib/electrical.tcl $(flow_constraints) $(flow_views) \
+	  flow/lib/repair.tcl flow/lib/block_diodes.tcl flow/lib/extract.tcl flow/lib/electrical.tcl $(flow_constraints) $(flow_cell_views) \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.stamp

@@ -6,7 +6,7 @@ METAL_FIX_NET ?= registers.flow_register.data[5]
 
 metal_env := FLOW_BLOCK=$(FLOW_BLOCK) FLOW_BUILD=$(METAL_BUILD) ECO_KIT=$(ECO_KIT) NUM_BANKS=$(NUM_BANKS) \
   METAL_FROM=$(ECO_BUILD)/final METAL_FIX_NET='$(METAL_FIX_NET)'
-metal_inputs := $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.slow.spef $(eco_kit_files) flow/lib/metal_fix.tcl \
+metal_inputs := $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.slow.spef $(eco_kit_files) $(eco_liberty_copies) flow/lib/metal_fix.tcl \
   flow/lib/eco_timing.tcl flow/lib/timing.tcl flow/lib/constraints.tcl $(flow_setup) $(flow_constraints)
 metal_vars := -D frozen=$(ECO_FROZEN) -D eco=$(ECO_BUILD) -D metal=$(METAL_BUILD) -D release=$(ECO_KIT)
 
@@ -15,7 +15,7 @@ metal_vars := -D frozen=$(ECO_FROZEN) -D eco=$(ECO_BUILD) -D metal=$(METAL_BUILD
 # two spare inverters in series in one net
 metal-fix: $(METAL_BUILD)/final.gds
 
-$(METAL_BUILD)/fix.stamp: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.slow.spef $(eco_kit_files) FORCE
+$(METAL_BUILD)/fix.stamp: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.slow.spef $(eco_kit_files) $(eco_liberty_copies) FORCE
 	@$(flow_stamp) $@ 'METAL_FIX_NET=$(METAL_FIX_NET)' $(metal_inputs)
 
 # final.def and the extraction are written with final.odb, in the same session

@@ -215,6 +215,10 @@ puts "eco: [llength $upsized] clock buffers upsized: $upsized"
 report_clock_slews $clock_slew_target
 step_done clock
 
+# diodes for the SRAM pins and gates that the ECO left without one on their nets
+source flow/lib/block_diodes.tcl
+add_block_diodes Inf
+
 # Only new and resized cells move when the repair is legalised: cells pushed aside under routed
 # wires left about 300,000 violations for the router in one trial.
 set held {}
@@ -231,6 +235,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+check_block_diodes
 step_done legalise
 
 # wires of changed nets go, and the router takes those nets again

@@ -2,8 +2,9 @@ set release $::env(ECO_KIT)
 set banned {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1 sg13g2_inv_1}
 set tech [ord::get_db_tech]
 
-# The release's Liberty at the three corners of sign-off. The banned cells' own views are read only
-# while the database still holds such a cell, as the frozen one does.
+# The release's Liberty at the three corners of sign-off, its standard cells from the flow's run-time
+# copies, in which the antenna diode carries no fanout load (eco.mk). The banned cells' own views are
+# read only while the database still holds such a cell, as the frozen one does.
 set holds_banned 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] in $banned} {
@@ -15,7 +16,7 @@ set eco_corners {slow typical fast}
 define_corners {*}$eco_corners
 foreach corner $eco_corners {
   set cells [file tail [lindex $liberty($corner) 0]]
-  read_liberty -corner $corner $release/$cells
+  read_liberty -corner $corner build/flow_liberty/release/$cells
   if {$holds_banned} {
     read_liberty -corner $corner $release/[regsub {^sg13g2_stdcell_} $cells sg13g2_stdcell_banned_]
   }

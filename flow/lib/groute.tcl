@@ -7,6 +7,26 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_dont_use $repair_dont_use
 
+# Diodes beside the SRAMs' pins and the gates that they drive. Only the diodes move when they are
+# legalised, so the tree and the repaired placement stand.
+source flow/lib/block_diodes.tcl
+set block [ord::get_db_block]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+add_block_diodes $block_diode_reach
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+check_block_diodes
+
 # global route on the signal layers, each with its reserve
 set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock $clock_layers
 foreach layer [array names route_adjustment] {

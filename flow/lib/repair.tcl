@@ -99,6 +99,10 @@ repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
 repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $routed_hold_margin
 
+# diodes for the SRAM pins and gates that the repair left without one on their nets
+source flow/lib/block_diodes.tcl
+add_block_diodes Inf
+
 # Only new and resized cells move when the repair is legalised: cells pushed aside under routed
 # wires left about 300,000 violations for the router in one trial.
 set held {}
@@ -114,6 +118,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+check_block_diodes
 
 # wires of changed nets go, and the router takes those nets again
 set after [net_pins]

@@ -174,11 +174,20 @@ foreach tie [list $tie_high $tie_low] {
   }
 
   # The halves keep groups compact where loads crowd; the columns fill the SRAMs' pin edges, which are
-  # lines of pins, and sparse areas better. The cut that needs fewer ties is kept.
-  set groups [tie_gather [tie_split $loads $box_side $tie_fanout] $box_side $tie_fanout]
-  set columns [tie_gather [tie_columns $loads $box_side $tie_fanout] $box_side $tie_fanout]
-  if {[llength $columns] < [llength $groups]} {
-    set groups $columns
+  # lines of pins, and sparse areas better. The cut that needs fewer ties is kept. An SRAM input gets
+  # an antenna diode of its own on its net before global routing (block_diodes.tcl), so SRAM inputs
+  # are grouped apart, at half the fanout.
+  set groups {}
+  foreach {kind fanout} [list block [expr {$tie_fanout / 2}] cell $tie_fanout] {
+    set part [lmap load $loads {
+      expr {([[[[lindex $load 2] getInst] getMaster] isBlock] ? "block" : "cell") eq $kind ? $load : [continue]}
+    }]
+    if {![llength $part]} {
+      continue
+    }
+    set halves [tie_gather [tie_split $part $box_side $fanout] $box_side $fanout]
+    set columns [tie_gather [tie_columns $part $box_side $fanout] $box_side $fanout]
+    lappend groups {*}[expr {[llength $columns] < [llength $halves] ? $columns : $halves}]
   }
 
   # one tie for each group: the nearest of its loads' ties that no other group keeps, else a spare one
