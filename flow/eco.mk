@@ -60,13 +60,13 @@ $(ECO_BUILD)/routed.odb: $(ECO_BUILD)/repaired.odb $(ECO_BUILD)/repaired.slow.sp
 	ECO_FROM=$< ECO_PARASITICS=$(ECO_BUILD)/repaired ECO_TO=routed ECO_SWAP=0 ECO_MODE=shift $(eco_openroad) flow/lib/eco.tcl \
 	  > $(ECO_BUILD)/routed.log 2>&1 || (tail -20 $(ECO_BUILD)/routed.log; false)
 
-# Pins that the third round leaves over the antenna ratio get a diode each and their nets are routed
-# again, in a session of their own at a fixed six threads, since the detailed router's result depends
-# on the count. final.def is written with final.odb.
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/routed.odb flow/lib/eco_antenna.tcl $(flow_setup)
-	$(eco_env) openroad -no_init -exit -threads 6 flow/lib/eco_antenna.tcl > $(ECO_BUILD)/antenna.log 2>&1 \
+# Pins that the third round leaves over the antenna ratio get a diode each, or a buffer at an SRAM, and
+# their nets are routed again, in a session of their own at a fixed six threads, since the detailed
+# router's result depends on the count. final.def is written with final.odb.
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/routed.odb flow/lib/antenna.tcl flow/lib/block_diodes.tcl $(flow_setup)
+	ANTENNA_FROM=routed ANTENNA_PREFIX=eco $(eco_env) openroad -no_init -exit -threads 6 flow/lib/antenna.tcl > $(ECO_BUILD)/antenna.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/antenna.log; false)
-	@grep "^eco_antenna:" $(ECO_BUILD)/antenna.log
+	@grep "^antenna:" $(ECO_BUILD)/antenna.log
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/lib/gds.py
 	$(PYTHON_EXE) flow/lib/gds.py $(ECO_BUILD)/final.def $@.partial $(eco_lefs) --cells $(flow_cells) \

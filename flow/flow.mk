@@ -103,9 +103,15 @@ $(FLOW_BUILD)/repair1.odb: $(FLOW_BUILD)/repair.stamp $(FLOW_BUILD)/route.slow.s
 $(FLOW_BUILD)/repair2.odb: $(FLOW_BUILD)/repair1.odb $(FLOW_BUILD)/repair1.slow.spef
 	FLOW_FROM=repair1 FLOW_TO=repair2 $(flow_openroad) flow/lib/repair.tcl > $(FLOW_BUILD)/repair2.log 2>&1 || (tail -20 $(FLOW_BUILD)/repair2.log; false)
 
-# final.def is written with final.odb, in the same session
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/repair2.odb $(FLOW_BUILD)/repair2.slow.spef
-	FLOW_FROM=repair2 FLOW_TO=final $(flow_openroad) flow/lib/repair.tcl > $(FLOW_BUILD)/final.log 2>&1 || (tail -20 $(FLOW_BUILD)/final.log; false)
+$(FLOW_BUILD)/repair3.odb: $(FLOW_BUILD)/repair2.odb $(FLOW_BUILD)/repair2.slow.spef
+	FLOW_FROM=repair2 FLOW_TO=repair3 $(flow_openroad) flow/lib/repair.tcl > $(FLOW_BUILD)/repair3.log 2>&1 || (tail -20 $(FLOW_BUILD)/repair3.log; false)
+
+# Pins that the third round leaves over the antenna ratio get a diode each, or a buffer at an SRAM, and
+# their nets are routed again. final.def is written with final.odb, in the same session.
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/repair3.odb flow/lib/antenna.tcl flow/lib/block_diodes.tcl $(flow_setup)
+	ANTENNA_FROM=repair3 ANTENNA_PREFIX=final $(flow_openroad) flow/lib/antenna.tcl > $(FLOW_BUILD)/antenna.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/antenna.log; false)
+	@grep "^antenna:" $(FLOW_BUILD)/antenna.log
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/lib/gds.py
 	$(PYTHON_EXE) flow/lib/gds.py $(FLOW_BUILD)/final.def $@.partial $(filter %.lef,$(flow_views)) --cells $(flow_cells) \
