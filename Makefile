@@ -51,8 +51,9 @@ ci:
 	scripts/ci.sh
 
 # Antennas on each build's stream, read with the SRAMs' own wires and gates, which check_antennas does not
-# see, by a stricter run-time copy of the kit's deck. Each run takes over half an hour. The case, one
-# inverter with a long Metal1 wire on its input, must be named.
+# see, by a stricter run-time copy of the kit's deck. Each run takes about a quarter of an hour. The
+# cases are one inverter with a Metal1 wire on its input: at ratios of 414 and 230 the check must fail,
+# and at 210, within the 220 that may stand on this reading, it must pass and list the gate.
 ANTENNA_OUT ?= build/antenna
 .PHONY: antenna-strict eco-antenna-strict metal-antenna-strict antenna-strict-case
 antenna-strict: $(BUILD)/final.gds scripts/antenna_strict.sh scripts/antenna_report.py
@@ -64,11 +65,18 @@ eco-antenna-strict: $(ECO_BUILD)/final.gds scripts/antenna_strict.sh scripts/ant
 metal-antenna-strict: $(METAL_BUILD)/final.gds scripts/antenna_strict.sh scripts/antenna_report.py
 	scripts/antenna_strict.sh $< $(DESIGN) $(ANTENNA_OUT)/metal
 
+antenna_wire = mkdir -p $(ANTENNA_OUT)/$(1) && $(PYTHON_EXE) tests/cases/antenna_wire.py $(ANTENNA_OUT)/$(1)/antenna_wire.gds $(2)
+antenna_case = scripts/antenna_strict.sh $(ANTENNA_OUT)/$(1)/antenna_wire.gds antenna_wire $(ANTENNA_OUT)/$(1)
 antenna-strict-case: tests/cases/antenna_wire.py scripts/antenna_strict.sh scripts/antenna_report.py
-	@mkdir -p $(ANTENNA_OUT)/case
-	$(PYTHON_EXE) tests/cases/antenna_wire.py $(ANTENNA_OUT)/case/antenna_wire.gds
-	! scripts/antenna_strict.sh $(ANTENNA_OUT)/case/antenna_wire.gds antenna_wire $(ANTENNA_OUT)/case > $(ANTENNA_OUT)/case/result 2>&1
-	grep "gate at .*: Ant.b_Metal1 ratio 414" $(ANTENNA_OUT)/case/result
+	$(call antenna_wire,case_long,-400)
+	! $(call antenna_case,case_long)
+	grep "gate at .*: Ant.b_Metal1 ratio 414.3, .*, beyond the 220" $(ANTENNA_OUT)/case_long/antenna.check
+	$(call antenna_wire,case_over,-221.95)
+	! $(call antenna_case,case_over)
+	grep "gate at .*: Ant.b_Metal1 ratio 230.2, .*, beyond the 220" $(ANTENNA_OUT)/case_over/antenna.check
+	$(call antenna_wire,case_within,-202.65)
+	$(call antenna_case,case_within)
+	grep "gate at .*: Ant.b_Metal1 ratio 210.3, .*, within the 220" $(ANTENNA_OUT)/case_within/antenna.check
 
 # The sign-off command and the project's own checks of what it does not measure, for the frozen build,
 # the ECO's build beside it under make -j2, and the metal-only fix on the ECO's build

@@ -2,8 +2,10 @@ import re
 import sys
 import xml.etree.ElementTree as tree
 
-# usage: antenna_report.py LYRDB; prints each gate that the strict deck marks, with the first rule
-# that it breaks and that rule's ratio, and fails on any marker, or on a report without the deck's rules
+# usage: antenna_report.py LYRDB; prints each gate that the strict deck marks, with the first rule that
+# it breaks and that rule's ratio. Sign-off's closing notes for this kit let a cumulative metal ratio
+# up to 220 stand on this reading, against the technology LEF's 200; the script fails on any other
+# marker, or on a report without the deck's rules.
 report = sys.argv[1]
 try:
     root = tree.parse(report).getroot()
@@ -46,12 +48,17 @@ for item in root.iter("item"):
     gate = gates.setdefault(polygon, {})
     gate[rule] = ratios.get(ratio_of.get(rule, ""), float("nan"))
 
+allowed_ratio = 220.0
+over = 0
 for polygon, rules in sorted(gates.items()):
     first = min(rules, key=lambda rule: order.index(rule) if rule in order else len(order))
     point = polygon.strip("()").split(";")[0]
+    allowed = all(rule.startswith("Ant.b_") and ratio <= allowed_ratio for rule, ratio in rules.items())
+    over += not allowed
     print(f"antenna_report: gate at {point}: {first} ratio {rules[first]:.1f}, {len(rules)} rules broken, highest ratio "
-          f"{max(rules.values()):.1f}")
+          f"{max(rules.values()):.1f}, {'within' if allowed else 'beyond'} the {allowed_ratio:g} that may stand")
 
-print(f"antenna_report: {len(gates)} gates with {count} markers in {report}, by the strict deck's {len(categories)} rules")
-if count:
+print(f"antenna_report: {len(gates)} gates with {count} markers in {report}, {over} beyond the {allowed_ratio:g} that may "
+      f"stand, by the strict deck's {len(categories)} rules")
+if over:
     sys.exit(1)

@@ -3,9 +3,10 @@ import sys
 
 import klayout.db as db
 
-# usage: antenna_wire.py GDS; one inverter whose input pin carries 100 um2 of Metal1 and no diode,
-# a Metal1 ratio of about 414 against the limit of 200, which the strict antenna check must name
+# usage: antenna_wire.py GDS [WEST]; one inverter whose input pin carries a Metal1 wire 0.25 um wide from
+# x = WEST um (-400 by default, about 100 um2 and a ratio of 414 against the limit of 200) and no diode
 output = sys.argv[1]
+west = float(sys.argv[2]) if len(sys.argv) > 2 else -400.0
 kit_cells = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds")
 
 layout = db.Layout()
@@ -16,9 +17,9 @@ if inverter is None:
 top = layout.create_cell("antenna_wire")
 top.insert(db.CellInstArray(inverter.cell_index(), db.Trans()))
 
-# from x = -400 um to the middle of pin A (0.31 to 0.625, 1.52 to 1.85 in the cell's LEF)
+# from the west end to the middle of pin A (0.31 to 0.625, 1.52 to 1.85 in the cell's LEF)
 metal1 = layout.layer(8, 0)
-top.shapes(metal1).insert(db.DBox(-400.0, 1.55, 0.45, 1.80))
+top.shapes(metal1).insert(db.DBox(west, 1.55, 0.45, 1.80))
 
 options = db.SaveLayoutOptions()
 options.select_cell(top.cell_index())
