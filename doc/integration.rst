@@ -3,7 +3,7 @@ Brownsea-CLS integration notes
 
 Brownsea-CLS is delivered as a hard block for flat placement in the line-card chip. Its outline is 2388.96 x 1592.64 um, and every coordinate below is in um from the south-west corner of that outline, in the block's own orientation. This document states what the chip must provide at the block's boundary and what it may assume about the block.
 
-Two builds are handed over, both from run ``release14``, the release run of release 1.4 at commit fb5df62. The frozen build is the routed database that this run built and signed off. The ECO build is the late release ECO that the same run made on that frozen database. The chip is made with the late release, so chip integration takes the ECO build, and the frozen build's views and records are kept beside it for reference. Release 1.4 changes the RTL in the reset synchronisers alone, where each side's link reset is now its own synchronised reset ANDed with a synchronised copy of the other reset. Both builds were laid out again with release 1.3's outline, pins, macros, grid, clock plan and spare plan. The flow differs from release 1.3's in the hold timing of ``axi_rst_n`` into its synchronisers, in the repair rounds' treatment of slow drivers on paths short of setup, and in the hand-off SDC (run record "Release 1.4"). The run was resumed once at commit 239014c, which writes the hand-off SDC with the three corners loaded, and the views of both builds, their checks and their sign-off come from the resumed part. Every figure in the sections on clocks, port timing, test, power, density and the late kit release was measured in run ``release14``, unless the text names another run.
+Two builds are handed over, both from run ``antenna1`` of release 1.5, at commit 709d945. The frozen build is the routed database that this run built and signed off. The ECO build is the late release ECO that the same run made on that frozen database. The chip is made with the late release, so chip integration takes the ECO build, and the frozen build's views and records are kept beside it for reference. Release 1.5 keeps release 1.4's RTL, outline, pins, macros, grid, clock plan and spare plan. Its flow puts an antenna diode beside each SRAM input and each gate that an SRAM drives, ties the SRAM inputs in groups of four, and buffers an SRAM input whose net still breaks the antenna rule after the repair rounds (run record "Release 1.5"). The run was stopped and resumed three times, as its record tells. Every figure in the sections on clocks, port timing, test, power, density and the late kit release was measured in run ``antenna1``, unless the text names another run.
 
 Sign-off of the frozen build reads the kit's own Liberty (revision 0.1.4) for the standard cells (run record "Clean sign-off run").
 
@@ -28,9 +28,9 @@ Hand-off views
    * - SPEF
      - The extracted parasitics of the routed design, one file for each corner.
    * - SDC
-     - The constraints of each mode, ``func``, ``shift`` and ``capture``. Each clock's port budgets count from one reference register, the one whose clock arrival stands nearest the mean arrival at all three corners, whereas sign-off counts each corner from its own mean. Read back by ``make views-check`` and ``make eco-views-check`` in run ``release14``, the views of both builds came within 4.1 ps of sign-off's setup and hold slack in every mode and corner.
+     - The constraints of each mode, ``func``, ``shift`` and ``capture``. Each clock's port budgets count from one reference register, the one whose clock arrival stands nearest the mean arrival at all three corners, whereas sign-off counts each corner from its own mean. Read back by ``make views-check`` and ``make eco-views-check`` in run ``antenna1``, the views of both builds came within 4.0 ps of sign-off's setup and hold slack in every mode and corner.
 
-The sign-off records of both builds are ``runs/signoff.csv``, the run table and the run records in ``runs/``, and the sign-off configurations in ``signoff/``. The abstract carries no antenna figures for its pins, so an antenna check that reads the abstract sees no gate area behind the block's inputs. The kit's antenna deck on the chip's merged GDS does see it.
+The sign-off records of both builds are ``runs/signoff.csv``, the run table and the run records in ``runs/``, and the sign-off configurations in ``signoff/``. The abstract carries no antenna figures for its pins, so an antenna check that reads the abstract sees no gate area behind the block's inputs. The kit's antenna deck on the chip's merged GDS sees that gate area, but it takes a gate as protected once any diffusion joins its net, even through a metal above the layer that it judges. The block's own antenna check (``scripts/antenna_strict.sh``) counts each layer's metal unless a diffusion joins the gate at or below that layer, and it can be run on the chip's stream in the same way.
 
 Outline and pins
 ----------------
@@ -165,13 +165,13 @@ In the test modes both clock ports carry the test clock, and the constraints tak
 Clock tree figures
 ~~~~~~~~~~~~~~~~~~
 
-The tables below were measured by ``scripts/clock_report.tcl`` on the final databases of run ``release14``, by ``make eco-clock-report`` and ``make clock-report`` as parts of that run's ``make signoff``, and written out by ``scripts/clock_tables.py`` from those reports. Each corner was timed in a session of its own with the functional constraints and the flow's extraction of that corner, read before the constraints. The ECO build was timed with the late release's Liberty and extraction rules, and the frozen build with the kit's. The full lines are in ``build/clock_report/eco.slow.clock``, ``eco.fast.clock``, ``frozen.slow.clock`` and ``frozen.fast.clock``.
+The tables below were measured by ``scripts/clock_report.tcl`` on the final databases of run ``antenna1``, by ``make eco-clock-report`` and ``make clock-report`` as parts of that run's ``make signoff``, and written out by ``scripts/clock_tables.py`` from those reports. Each corner was timed in a session of its own with the functional constraints and the flow's extraction of that corner, read before the constraints. The ECO build was timed with the late release's Liberty and extraction rules, and the frozen build with the kit's. The full lines are in ``build/clock_report/eco.slow.clock``, ``eco.fast.clock``, ``frozen.slow.clock`` and ``frozen.fast.clock``.
 
 Insertion delay runs from the rising edge at the clock port to the rising edge at a sink's clock pin. It leaves out the source latency, so the 0 to 0.5 ns window of ``axi_clk`` comes on top of its figures. Early figures are from the minimum analysis and late ones from the maximum analysis, with the constraints' on-chip variation derates of 0.95 and 1.05 on cells and nets. The sinks are the clock pins of the flip-flops and the scan lockup latch, of the clock gates, and of the SRAMs. Every SRAM is clocked by ``clk``. A clock gate's clock pin stands one branch above the flip-flops that it clocks, so it arrives earlier than they do. Skew is the latest sink of a clock less its earliest, over all its sinks, clock gates included. The offset at the crossing registers is the capturing register's insertion delay less the launching register's, over every pair of registers that a path joins from one clock to the other (scan data and scan enable pins left out), with both figures early or both late. A positive offset means that the capturing clock arrives later.
 
 The 6,295 register and SRAM clock pins found by the script are the 6,295 clock pins that sign-off counts in the functional mode.
 
-.. list-table:: ECO build, run release14 (ns)
+.. list-table:: ECO build, run antenna1 (ns)
    :header-rows: 1
 
    * - Figure
@@ -181,61 +181,61 @@ The 6,295 register and SRAM clock pins found by the script are the 6,295 clock p
      - Fast, late
      - Latest sink or widest pair, slow, late
    * - ``clk`` insertion, 5,814 flip-flops and latches
-     - 1.441 to 1.736
-     - 1.621 to 1.966
-     - 0.611 to 0.771
-     - 0.695 to 0.887
-     - ``egress.entries[5].word[12]$_DFF_P_/CLK``
+     - 1.452 to 1.737
+     - 1.634 to 1.965
+     - 0.616 to 0.765
+     - 0.700 to 0.880
+     - ``egress.entries[0].word[4]$_DFF_P_/CLK``
    * - ``clk`` insertion, 96 clock gates
-     - 0.796 to 1.155
-     - 0.896 to 1.297
-     - 0.350 to 0.532
-     - 0.400 to 0.606
+     - 0.806 to 1.177
+     - 0.908 to 1.322
+     - 0.354 to 0.540
+     - 0.404 to 0.615
      - ``bank_channel[3].bank.key_gate.gate/CLK``
    * - ``clk`` insertion, 9 SRAMs
-     - 1.338 to 1.448
-     - 1.503 to 1.622
-     - 0.591 to 0.637
-     - 0.674 to 0.721
+     - 1.374 to 1.478
+     - 1.545 to 1.658
+     - 0.610 to 0.652
+     - 0.695 to 0.738
      - ``chain.copy_b.memory/A_CLK``
    * - ``clk`` skew
-     - 0.941
-     - 1.070
-     - 0.421
-     - 0.487
+     - 0.931
+     - 1.057
+     - 0.411
+     - 0.475
      -
    * - ``axi_clk`` insertion, 472 flip-flops
-     - 1.486 to 1.641
-     - 1.673 to 1.847
-     - 0.627 to 0.688
-     - 0.711 to 0.781
+     - 1.481 to 1.636
+     - 1.667 to 1.841
+     - 0.624 to 0.685
+     - 0.708 to 0.778
      - ``registers.entry[2].result[25]$_DFF_P_/CLK``
    * - ``axi_clk`` insertion, 16 clock gates
-     - 0.888 to 1.196
-     - 0.995 to 1.342
-     - 0.382 to 0.506
-     - 0.432 to 0.572
-     - ``registers.key_register.byte_lane[2].gate.gate/CLK``
+     - 0.883 to 1.184
+     - 0.989 to 1.329
+     - 0.380 to 0.500
+     - 0.430 to 0.565
+     - ``registers.result_register.byte_lane[3].gate.gate/CLK``
    * - ``axi_clk`` skew
      - 0.753
      - 0.852
-     - 0.306
+     - 0.305
      - 0.349
      -
    * - Offset, ``clk`` to ``axi_clk``, 277 pairs of 159 and 57 registers
-     - -0.113 to 0.027
-     - -0.132 to 0.028
-     - -0.059 to -0.002
-     - -0.073 to -0.005
-     - ``egress.lookup_count[16]$_DFFE_PN0P_`` to ``s_axi_rdata[16]$_SDFF_PN0_``
+     - -0.130 to 0.024
+     - -0.151 to 0.025
+     - -0.065 to -0.006
+     - -0.079 to -0.009
+     - ``egress.lookup_count[15]$_DFFE_PN0P_`` to ``s_axi_rdata[15]$_SDFF_PN0_``
    * - Offset, ``axi_clk`` to ``clk``, 614 pairs of 266 and 76 registers
-     - -0.185 to 0.101
-     - -0.209 to 0.117
-     - -0.069 to 0.047
-     - -0.077 to 0.059
+     - -0.173 to 0.118
+     - -0.196 to 0.136
+     - -0.064 to 0.053
+     - -0.072 to 0.065
      - ``completion_ack_toggle$_DFFE_PN0P_`` to ``engine.step[0]$_DFFE_PN0P_``
 
-.. list-table:: Frozen build, run release14 (ns)
+.. list-table:: Frozen build, run antenna1 (ns)
    :header-rows: 1
 
    * - Figure
@@ -245,67 +245,67 @@ The 6,295 register and SRAM clock pins found by the script are the 6,295 clock p
      - Fast, late
      - Latest sink or widest pair, slow, late
    * - ``clk`` insertion, 5,814 flip-flops and latches
-     - 1.404 to 1.688
-     - 1.581 to 1.913
-     - 0.597 to 0.749
-     - 0.680 to 0.863
-     - ``egress.entries[5].word[12]$_DFF_P_/CLK``
+     - 1.412 to 1.683
+     - 1.590 to 1.905
+     - 0.601 to 0.745
+     - 0.683 to 0.857
+     - ``egress.entries[0].word[40]$_DFF_P_/CLK``
    * - ``clk`` insertion, 96 clock gates
-     - 0.771 to 1.111
-     - 0.869 to 1.249
-     - 0.340 to 0.513
-     - 0.389 to 0.585
+     - 0.777 to 1.130
+     - 0.875 to 1.270
+     - 0.342 to 0.519
+     - 0.391 to 0.591
      - ``bank_channel[3].bank.key_gate.gate/CLK``
    * - ``clk`` insertion, 9 SRAMs
-     - 1.273 to 1.384
-     - 1.431 to 1.552
-     - 0.559 to 0.612
-     - 0.638 to 0.694
+     - 1.320 to 1.417
+     - 1.486 to 1.591
+     - 0.587 to 0.626
+     - 0.670 to 0.710
      - ``chain.copy_b.memory/A_CLK``
    * - ``clk`` skew
-     - 0.917
-     - 1.044
-     - 0.410
-     - 0.474
+     - 0.906
+     - 1.030
+     - 0.403
+     - 0.466
      -
    * - ``axi_clk`` insertion, 472 flip-flops
-     - 1.465 to 1.614
-     - 1.650 to 1.818
-     - 0.620 to 0.679
-     - 0.703 to 0.771
+     - 1.462 to 1.610
+     - 1.646 to 1.813
+     - 0.618 to 0.678
+     - 0.701 to 0.768
      - ``registers.entry[2].result[25]$_DFF_P_/CLK``
    * - ``axi_clk`` insertion, 16 clock gates
-     - 0.879 to 1.179
-     - 0.985 to 1.324
-     - 0.379 to 0.500
-     - 0.428 to 0.565
-     - ``registers.key_register.byte_lane[2].gate.gate/CLK``
+     - 0.874 to 1.168
+     - 0.980 to 1.312
+     - 0.377 to 0.494
+     - 0.426 to 0.559
+     - ``registers.result_register.byte_lane[3].gate.gate/CLK``
    * - ``axi_clk`` skew
      - 0.735
      - 0.833
-     - 0.300
-     - 0.343
+     - 0.301
+     - 0.342
      -
    * - Offset, ``clk`` to ``axi_clk``, 277 pairs of 159 and 57 registers
-     - -0.088 to 0.035
-     - -0.105 to 0.038
-     - -0.049 to 0.002
-     - -0.062 to 0.000
-     - ``egress.lookup_count[16]$_DFFE_PN0P_`` to ``s_axi_rdata[16]$_SDFF_PN0_``
+     - -0.106 to 0.036
+     - -0.125 to 0.038
+     - -0.055 to 0.000
+     - -0.068 to -0.003
+     - ``egress.lookup_count[15]$_DFFE_PN0P_`` to ``s_axi_rdata[15]$_SDFF_PN0_``
    * - Offset, ``axi_clk`` to ``clk``, 614 pairs of 266 and 76 registers
-     - -0.197 to 0.091
-     - -0.221 to 0.107
-     - -0.074 to 0.042
-     - -0.083 to 0.052
+     - -0.188 to 0.099
+     - -0.212 to 0.116
+     - -0.071 to 0.045
+     - -0.079 to 0.055
      - ``completion_ack_toggle$_DFFE_PN0P_`` to ``engine.step[0]$_DFFE_PN0P_``
 
-In the ECO build at slow, late, the ``clk`` skew of 1.070 ns runs from the earliest sink, the clock gate ``engine.command_gate.gate`` at 0.896 ns, to the latest, the flip-flop ``egress.entries[5].word[12]$_DFF_P_`` at 1.966 ns, while the flip-flops alone spread over 0.345 ns. In the frozen build the same gate at 0.869 ns and the same flip-flop at 1.913 ns make its 1.044 ns.
+In the ECO build at slow, late, the ``clk`` skew of 1.057 ns runs from the earliest sink, the clock gate ``engine.command_gate.gate`` at 0.908 ns, to the latest, the flip-flop ``egress.entries[0].word[4]$_DFF_P_`` at 1.965 ns, while the flip-flops alone spread over 0.331 ns. In the frozen build the same gate at 0.875 ns and ``egress.entries[0].word[40]$_DFF_P_`` at 1.905 ns make its 1.030 ns.
 
-At the crossing registers the two trees meet within 0.23 ns in both directions in both builds. At slow, late, the ``axi_clk`` register arrives from 0.132 ns before to 0.028 ns after the ``clk`` register that launches into it, and the ``clk`` register from 0.209 ns before to 0.117 ns after the ``axi_clk`` register that launches into it, in the ECO build. Release 1.0's ``axi_clk`` tree came 0.11 to 0.45 ns after the ``clk`` tree in every pair. The window at the ports adds up to 0.5 ns on the ``axi_clk`` side. Every path between the two clocks is timed across the window and meets its setup and hold. The typical corner was not measured by the script.
+At the crossing registers the two trees meet within 0.22 ns in both directions in both builds. At slow, late, the ``axi_clk`` register arrives from 0.151 ns before to 0.025 ns after the ``clk`` register that launches into it, and the ``clk`` register from 0.196 ns before to 0.136 ns after the ``axi_clk`` register that launches into it, in the ECO build. Release 1.0's ``axi_clk`` tree came 0.11 to 0.45 ns after the ``clk`` tree in every pair. The window at the ports adds up to 0.5 ns on the ``axi_clk`` side. Every path between the two clocks is timed across the window and meets its setup and hold. The typical corner was not measured by the script.
 
-The clock stage pads the root of the ``axi_clk`` tree until its crossing registers' mean arrival at slow comes within 50 ps of that of the ``clk`` registers they trade data with, judged on a global route. It took five pads, and the two means stood at 1.665 and 1.714 ns. On the extracted routes of the first routed round they read 1.615 ns for ``axi_clk`` and 1.601 ns for ``clk``, the ``clk`` side 0.11 ns earlier than on the global route, and that round kept the five pads (``repair1.log`` of run ``release14``).
+The clock stage pads the root of the ``axi_clk`` tree until its crossing registers' mean arrival at slow comes within 50 ps of that of the ``clk`` registers they trade data with, judged on a global route. It took five pads, and the two means stood at 1.665 and 1.714 ns. On the extracted routes of the first routed round they read 1.610 ns for ``axi_clk`` and 1.607 ns for ``clk``, the ``clk`` side 0.11 ns earlier than on the global route, and that round kept the five pads (``repair1.log`` of run ``antenna1``).
 
-The SRAM clock pins arrive ahead of the flip-flops on purpose. The clock script lets each channel's two SRAMs lead the registers' balance point by about 0.2 ns at slow, which gives that time to the read path into the capture flops and takes it from the address setup, which has about 5 ns to spare. In the ECO build they arrive at 1.503 to 1.622 ns at slow, late, 0.10 to 0.21 ns ahead of the flip-flops' mean arrival of 1.718 ns measured by sign-off.
+The SRAM clock pins arrive ahead of the flip-flops on purpose. The clock script lets each channel's two SRAMs lead the registers' balance point by about 0.2 ns at slow, which gives that time to the read path into the capture flops and takes it from the address setup, which has about 5 ns to spare. In the ECO build they arrive at 1.545 to 1.658 ns at slow, late, 0.06 to 0.18 ns ahead of the flip-flops' mean arrival of 1.720 ns measured by sign-off.
 
 Port timing
 -----------
@@ -359,9 +359,9 @@ Port timing
      - 0 and 10 ns
      - 0 and 10 ns
 
-Delays count from the mean clock arrival at the block's registers in each mode and corner, not from the clock port. Referred to the clock port, every input and output delay therefore moves later by that arrival. For example, a key input with its 4.2 ns delay may arrive up to 5.870 ns after the edge at the ``clk`` port at the slow corner of the frozen build. Sign-off of run ``release14`` measured the mean arrivals below, and in the functional mode the figure of ``axi_clk`` includes half of the 0.5 ns window.
+Delays count from the mean clock arrival at the block's registers in each mode and corner, not from the clock port. Referred to the clock port, every input and output delay therefore moves later by that arrival. For example, a key input with its 4.2 ns delay may arrive up to 5.872 ns after the edge at the ``clk`` port at the slow corner of the frozen build. Sign-off of run ``antenna1`` measured the mean arrivals below, and in the functional mode the figure of ``axi_clk`` includes half of the 0.5 ns window.
 
-.. list-table:: Mean clock arrival at the registers in run ``release14`` (ns)
+.. list-table:: Mean clock arrival at the registers in run ``antenna1`` (ns)
    :header-rows: 1
 
    * - Clock and mode
@@ -372,26 +372,26 @@ Delays count from the mean clock arrival at the block's registers in each mode a
      - ECO, typical
      - ECO, fast
    * - ``clk``, every mode
-     - 1.670
-     - 1.072
-     - 0.732
-     - 1.718
-     - 1.102
-     - 0.752
+     - 1.672
+     - 1.073
+     - 0.734
+     - 1.720
+     - 1.104
+     - 0.753
    * - ``axi_clk``, ``func``
-     - 1.880
-     - 1.271
-     - 0.940
-     - 1.904
-     - 1.285
-     - 0.948
+     - 1.873
+     - 1.267
+     - 0.937
+     - 1.896
+     - 1.280
+     - 0.945
    * - ``axi_clk``, ``shift`` and ``capture``
-     - 1.630
-     - 1.021
-     - 0.690
-     - 1.654
-     - 1.035
-     - 0.698
+     - 1.623
+     - 1.017
+     - 0.687
+     - 1.646
+     - 1.030
+     - 0.695
 
 In the functional mode ``rst_n`` and ``axi_rst_n`` are asynchronous. The block bounds the paths from ``rst_n`` to 8.333 ns and those from ``axi_rst_n`` to 16.666 ns, one period of each reset's own clock, and checks no hold on them. ``scan_in`` and ``scan_out`` carry no functional timing, and ``scan_en`` and ``scan_mode`` are held constant in every mode (see Test). The constraints take the block's inputs as driven by ``sg13g2_buf_4`` cells and its clock ports by ``sg13g2_buf_8`` cells, and each output as loaded by 15 fF.
 
@@ -423,7 +423,7 @@ Test
      - 0
      - Both clock ports carry the 25 MHz test clock.
 
-The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 785 or 786 flip-flops each in both builds of run ``release14``. Chain 5 carries every ``axi_clk`` flip-flop at its end, behind one lockup latch that passes it from ``clk`` to ``axi_clk``. In the test modes both resets act directly, bypassing their synchronisers. The tester's input and output timing is 10 ns against the 40 ns test period, from the mean clock arrival as above. In run ``release14``, ``scripts/scan_shift.sh`` shifted through all eight chains of the hand-off netlist of each build and passed, 6,285 flip-flops in each. The 134 spare flip-flops are on no chain. The ECO build's netlist is the one that the chip takes, and its ECO swapped 3,026 cells, among them buffers on scan paths.
+The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 785 or 786 flip-flops each in both builds of run ``antenna1``. Chain 5 carries every ``axi_clk`` flip-flop at its end, behind one lockup latch that passes it from ``clk`` to ``axi_clk``. In the test modes both resets act directly, bypassing their synchronisers. The tester's input and output timing is 10 ns against the 40 ns test period, from the mean clock arrival as above. In run ``antenna1``, ``scripts/scan_shift.sh`` shifted through all eight chains of the hand-off netlist of each build and passed, 6,285 flip-flops in each. The 134 spare flip-flops are on no chain. The ECO build's netlist is the one that the chip takes, and its ECO swapped 3,029 cells, among them buffers on scan paths.
 
 Power
 -----
@@ -438,16 +438,16 @@ The static IR-drop limit of 3% per rail is shared between the block and the chip
    :header-rows: 1
 
    * - Rail
-     - Frozen build, run ``release14``
-     - ECO build, run ``release14``
+     - Frozen build, run ``antenna1``
+     - ECO build, run ``antenna1``
    * - ``VDD``
-     - 1.17 mV, 0.098%
-     - 1.23 mV, 0.103%
+     - 1.21 mV, 0.101%
+     - 1.24 mV, 0.103%
    * - ``VSS``
-     - 1.04 mV, 0.087%
-     - 1.09 mV, 0.091%
+     - 1.11 mV, 0.093%
+     - 1.16 mV, 0.097%
 
-Sign-off computes the drop at the typical corner with the power of the workload run, which was 48.7 mW for the frozen build and 49.2 mW for the ECO build in run ``release14``, against 55.5 and 56.2 mW in release 1.0. Both builds stay well inside the block's 1.5% share. In both builds the worst ``VDD`` drop stands under a leaf buffer below a clock group buffer of channel 2, near x 1003, y 1096. The worst ``VSS`` drop stands under the trunk buffer of channel 3 near x 1462, y 1554 in the frozen build, and under the root buffer below a clock group buffer of channel 4 near x 1942, y 949 in the ECO build.
+Sign-off computes the drop at the typical corner with the power of the workload run, which was 48.8 mW for the frozen build and 49.3 mW for the ECO build in run ``antenna1``, against 55.5 and 56.2 mW in release 1.0. Both builds stay well inside the block's 1.5% share. In both builds the worst ``VDD`` drop stands at the antenna diode ``antenna_block_1412`` near x 1013, y 1096, and the worst ``VSS`` drop at the branch root buffer ``clk_branch_123_root`` near x 1942, y 949.
 
 Keep-out
 --------
@@ -457,12 +457,12 @@ The chip's process monitor, its ring oscillators and sense wiring, stands in a 2
 Density fill and checks
 -----------------------
 
-The block carries filler cells in its rows but no metal or via fill. Its DRC ran 862 rules of the kit's deck without the density rules, on both builds in run ``release14``, and the SRAMs were taken as black boxes. Density fill over the block's area is therefore left to the chip, whose fill and density check run on the merged GDS. The block's LVS and antenna checks passed on both builds.
+The block carries filler cells in its rows but no metal or via fill. Its DRC ran 862 rules of the kit's deck without the density rules, on both builds in run ``antenna1``, and the SRAMs were taken as black boxes. Density fill over the block's area is therefore left to the chip, whose fill and density check run on the merged GDS. The block's LVS and antenna checks passed on both builds. On each build's stream, the project's antenna check (``make antenna-strict`` and ``make eco-antenna-strict``), which reads the SRAMs' own wires, found 8 gates in the frozen build and 6 in the ECO build at ratios of 200.0 to 204.0, within the 220 that may stand on that reading against the technology LEF's 200.
 
 Late kit release
 ----------------
 
-The kit's late release bans the delay cells and the drive-1 buffer and inverter, and raises the capacitance per unit length of Metal2 to Metal5 by 10%. It is applied as an ECO on the frozen routed database, with the frozen RTL, scripts and database left as they are (run record "Late kit release ECO"). In run ``release14``, ``make signoff`` made the ECO in three rounds and an antenna stage on the frozen database of the same run and signed it off under the release's views against the same limits. Setup was +0.239 ns and hold +0.055 ns, no banned instance was left, 1.78% of the frozen cells were moved or added by sign-off's count against the 5% allowed, and DRC, LVS and antenna were clean. ``scripts/check_eco.tcl`` counted 2.00% with the antenna diodes. For release 1.3 the run record "Release 1.3" shows that a second ECO from the same frozen database gives the same database and stream byte for byte, and run ``release14`` made no second ECO. The frozen check found no change to the ports, logic, clock tree, pins, pin order or outline. The macros, pins, outline and grid are those of the frozen build.
+The kit's late release bans the delay cells and the drive-1 buffer and inverter, and raises the capacitance per unit length of Metal2 to Metal5 by 10%. It is applied as an ECO on the frozen routed database, with the frozen RTL, scripts and database left as they are (run record "Late kit release ECO"). In run ``antenna1``, ``make signoff`` made the ECO in three rounds and an antenna stage on the frozen database of the same run, and a second make signed it off under the release's views against the same limits. Setup was +0.230 ns and hold +0.060 ns, no banned instance was left, 1.66% of the frozen cells were moved or added by sign-off's count against the 5% allowed, and DRC, LVS and antenna were clean. ``scripts/check_eco.tcl`` counted 1.73% with the antenna diodes. For release 1.3 the run record "Release 1.3" shows that a second ECO from the same frozen database gives the same database and stream byte for byte, and run ``antenna1`` made no second ECO. The frozen check found no change to the ports, logic, clock tree, pins, pin order or outline. The macros, pins, outline and grid are those of the frozen build.
 
 The ECO script took its present form after two failed sign-offs of earlier runs, one pin over the capacitance limit in run ``clean3`` and one net over the antenna ratio in run ``eco3``. The run record "Clean sign-off run" gives both, their causes and the changes that followed.
 

@@ -388,5 +388,29 @@ Runs
      - not recorded
      - 0 (DRC deck clean)
      - 633,100
+   * - antenna1, ``make signoff`` of commits 3ba4b1e to 709d945 (release 1.5's diodes and antenna stage) from an empty ``build/``, stopped and resumed three times, its last part as two makes (record "Release 1.5")
+     - GDS, sign-off
+     - +0.093
+     - 0
+     - +0.031 (1,728 hold cells, 2.52%)
+     - 264
+     - 0 (DRC deck clean)
+     - 641,586
+   * - ECO in run antenna1
+     - ECO, GDS, sign-off
+     - +0.230
+     - 0
+     - +0.060 (1,941 hold cells, 2.79%)
+     - not recorded
+     - 0 (DRC deck clean)
+     - 649,394
+   * - metal-only fix in run antenna1
+     - GDS, sign-off
+     - +0.230
+     - 0
+     - +0.060
+     - not recorded
+     - 0 (DRC deck clean)
+     - 649,394
 
 Setup is at the slow corner in func. Up to placement the clocks are ideal and hold is not timed. From the clock tree on, hold is the worst over the slow and fast corners, and the last row is sign-off's, on extracted parasitics.
